@@ -14,7 +14,7 @@ FLOW_SETTINGS = flow/config.mk constraints/cfm_func.sdc
 synth_inputs = $(RTL_FILES) $(FLOW_SETTINGS)
 FLOORPLAN_SCRIPTS = floorplan floorplan_plan make_tracks fastroute scan_replace pins macro_place cut_rows pdn check_supplies
 PLACE_SCRIPTS = floorplan_plan scan_stitch check_placed
-CTS_SCRIPTS = clock_tree clock_repair
+CTS_SCRIPTS = clock_tree clock_gate_split clock_repair
 GRT_SCRIPTS = global_route_setup port_diodes global_route route_repair
 floorplan_inputs = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS:%=flow/scripts/%.tcl)
 place_inputs = $(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS) $(PLACE_SCRIPTS:%=flow/scripts/%.tcl)

@@ -80,6 +80,33 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*" *]
   puts [format "SRAM clocks: %s from %.3f to %.3f ns" [get_full_name $pin] $start [get_property $pin arrival_max_rise]]
 }
 
+# buffer the register clock pins at the end of long tree nets
+# The tree builder joins a few registers straight to a branch of the tree,
+# up to 600 um from its buffer: five pins of the stores' control registers
+# read up to 0.25 ns of clock slew at the typical corner, on the placement
+# estimate, against sign-off's 150 ps. Each such pin gets a buffer of its
+# own beside it. A buffer for the pins of one net together, at their
+# centre, left two of them at 0.15 ns at the slow corner, since they lie
+# far apart.
+estimate_parasitics -placement
+set number 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
+       || [get_property $pin slew_max] <= 0.1 } {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pin \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name clock_leaf_buffer_$number -net_name clock_leaf_net_$number
+  [sta::sta_to_db_net [get_nets -of_objects $pin]] setSigType CLOCK
+  puts "Clock leaves: [get_full_name $pin] on $net buffered"
+  incr number
+}
+puts "Clock leaves: $number pins buffered"
+
 # read the constraints again on the built tree
 # The port budgets count from the registers' mean clock arrival, which
 # at_mean_arrival in the SDC finds only once ::clock_tree_built is set. It

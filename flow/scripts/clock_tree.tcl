@@ -4,3 +4,6 @@
 # The platform's clock figure is a mix of the lower layers, which would
 # size the tree for twice the delay of its upper-layer wires.
 set_wire_rc -clock -layer Metal5
+
+# split the clock gates by the places of their registers
+source $::env(CFM_ROOT)/flow/scripts/clock_gate_split.tcl
