@@ -75,6 +75,125 @@ proc record { title problems } {
   close $stream
 }
 
+# size drivers by their extracted load
+# repair_design judges each net on its own wire estimate. Nets that cross
+# an SRAM route round its end, and on the 243 pins that sign-off found over
+# their capacitance limit after the second round (run eco-3), its
+# extraction read a median of 2.7 times the estimate: repair_design saw no
+# violation there. Here the extracted parasitics decide. Each driver over
+# its capacitance limit, or driving a pin over its slew limit, takes the
+# smallest size of its own cell family that the load calls for with a
+# quarter of margin, and the check is read again on the same parasitics,
+# since the wires stay. A driver with no larger size (an SRAM output, a
+# gate at its largest size) gets a buffer that drives the net instead.
+proc limit_violations { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  set kind ""
+  foreach line [split $text "\n"] {
+    if { [regexp {^max (slew|capacitance)} $line -> kind] } {
+      continue
+    }
+    if { [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> pin limit value] } {
+      lappend found [list $kind $pin $limit $value]
+    }
+  }
+  return $found
+}
+
+proc cell_family { master } {
+  if { ![regexp {^(.*_)([0-9]+)$} $master -> stem size] } {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells ${stem}*] {
+    set name [get_name $cell]
+    set usable 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set usable 0
+      }
+    }
+    if { $usable && [regexp "^[string map {. \\.} $stem](\[0-9\]+)\$" $name -> other] } {
+      lappend sizes $other
+    }
+  }
+  return [list $stem $size [lsort -integer -unique $sizes]]
+}
+
+proc size_to_extracted_load { } {
+  # A buffered net keeps its extracted parasitics on the driver until it
+  # is routed again, so its driver is left alone in later passes.
+  set handled [dict create]
+  set buffered 0
+  set sized 0
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set violations [limit_violations]
+    if { [llength $violations] == 0 } {
+      break
+    }
+    set wanted [dict create]
+    foreach violation $violations {
+      lassign $violation kind name limit value
+      if { [string first / $name] < 0 } {
+        continue
+      }
+      set pin [get_pins $name]
+      if { [get_property $pin direction] ne "output" } {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if { [llength $pin] != 1 } {
+          continue
+        }
+      }
+      # the drive needed grows with the load over the limit
+      set factor [expr { 1.25 * $value / $limit }]
+      set driver [get_full_name $pin]
+      if { [dict exists $handled $driver] } {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if { [$net getSigType] eq "CLOCK" } {
+        continue
+      }
+      if { ![dict exists $wanted $driver] || [dict get $wanted $driver] < $factor } {
+        dict set wanted $driver $factor
+      }
+    }
+    dict for {driver factor} $wanted {
+      set pin [get_pins $driver]
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      set family [cell_family $master]
+      set choice ""
+      if { [llength $family] == 3 } {
+        lassign $family stem size sizes
+        foreach other $sizes {
+          if { $other > $size && $other >= $size * $factor } {
+            set choice $stem$other
+            break
+          }
+        }
+        if { $choice eq "" && [lindex $sizes end] > $size && $pass < 3 } {
+          set choice $stem[lindex $sizes end]
+        }
+      }
+      if { $choice ne "" } {
+        replace_cell [get_full_name $inst] $choice
+        incr sized
+      } else {
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
+          -buffer_name eco_load_buffer_$buffered -net_name eco_load_net_$buffered
+        dict set handled $driver 1
+        incr buffered
+      }
+    }
+    puts "ECO: pass $pass on the extracted load, [llength $violations] pins over, [dict size $wanted] drivers"
+  }
+  puts "ECO: $sized drivers sized and $buffered nets buffered on their extracted load, [llength [limit_violations]] pins left over"
+}
+
 file delete $report_file $::env(REPORTS_DIR)/6_0_eco_limits.rpt
 set before [count_problems]
 record "routed block" $before
@@ -101,6 +220,9 @@ remove_fillers
 source $::env(CFM_ROOT)/flow/scripts/global_route.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+if { [dict get $before slew] || [dict get $before capacitance] } {
+  size_to_extracted_load
+}
 if { [dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout] } {
   repair_design
 }
@@ -178,17 +300,20 @@ dict for {name net} $touched {
 puts "ECO: [llength $changed] cells changed, [dict size $near] with their neighbours, [dict size $touched] nets routed again"
 
 # route the changed nets, then repair antennas and route again
-# The router's iterations and the antenna rounds follow the detailed route
-# stage's settings. Without a setting the router stops after 24 iterations,
-# because a route that has not converged by then stalls for hours and its
-# markers are left to sign-off.
+# Without a setting the router stops after 24 iterations, because a route
+# that has not converged by then stalls for hours and its markers are left
+# to sign-off. The detailed route stage has no antenna rounds, since a
+# round over the whole clean route stalled on TopMetal1 jogs over the
+# SRAMs. Here a round acts only on the few nets that the reroute leaves
+# over the ratio (6 after the second round of run eco-3), so up to three
+# rounds follow the route.
 set iterations 24
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   set iterations $::env(DETAILED_ROUTE_END_ITERATION)
 }
-set antenna_rounds 0
-if { [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
-  set antenna_rounds $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+set antenna_rounds 3
+if { [env_var_exists_and_non_empty CFM_ECO_ANTENNA_ROUNDS] } {
+  set antenna_rounds $::env(CFM_ECO_ANTENNA_ROUNDS)
 }
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter $iterations -verbose 1]
 detailed_route {*}$route_args
