@@ -251,10 +251,11 @@ foreach inst $locked {
 global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 20
 
-# find the changed cells and their neighbours in the row
+# find the changed cells and their neighbours
 # A new cell that abuts an unchanged one can take the access point of its
 # pin, and the router then stops with DRT-1231 at that pin. Cells within
-# three sites of a changed cell count as changed too.
+# three sites of a changed cell, in its row or the next, count as changed
+# too.
 set changed {}
 set rows [dict create]
 foreach inst [$block getInsts] {
@@ -269,14 +270,23 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-set reach [expr { 3 * [[[lindex [$block getRows] 0] getSite] getWidth] }]
+# A cell in the row above or below counts too: in the second round of
+# eco-5 a nand2 under a resized nand3 lost its output's access point.
+set site [[lindex [$block getRows] 0] getSite]
+set reach [expr { 3 * [$site getWidth] }]
+set row_height [$site getHeight]
 set near [dict create]
 foreach inst $changed {
   set box [$inst getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry left right other
-    if { $right >= [$box xMin] - $reach && $left <= [$box xMax] + $reach } {
-      dict set near [$other getName] $other
+  foreach row_y [list [expr { [$box yMin] - $row_height }] [$box yMin] [expr { [$box yMin] + $row_height }]] {
+    if { ![dict exists $rows $row_y] } {
+      continue
+    }
+    foreach entry [dict get $rows $row_y] {
+      lassign $entry left right other
+      if { $right >= [$box xMin] - $reach && $left <= [$box xMax] + $reach } {
+        dict set near [$other getName] $other
+      }
     }
   }
 }
