@@ -97,8 +97,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 # extraction at each corner, which reads longer delays on the same wires
 # than the flow's. Sign-off is asked for its parasitics alone.
 ECO_PARASITICS = build/signoff/eco-parasitics
+# The second round routes every signal net again from its guides: routed
+# incrementally, it stopped with DRT-1231 on a pin that it had not touched.
 ORFS_ECO2 = $(ORFS) FLOW_VARIANT=eco2 CFM_ECO_SOURCE=$(abspath $(FLOW_BUILD))/results/ihp-sg13g2/cfm/eco/6_final.odb \
-	CFM_ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics
+	CFM_ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics CFM_ECO_REROUTE_ALL=1
 
 $(STAMPS)/eco2.hash: $(STAMPS)/eco.done
 $(STAMPS)/eco2.done: $(STAMPS)/eco2.hash

@@ -301,6 +301,19 @@ dict for {name inst} $near {
     }
   }
 }
+# or of every signal net, where the round asks for it
+# In the second round of eco-5 the router stopped three times with
+# DRT-1231, a pin without access point, on _134886_/Y: a nand2 that no
+# repair had touched or neighboured, whose net was routed again among wires
+# that stayed in place. Routing every net again from its guides needs no
+# access point that a kept wire covers.
+if { [env_var_equals CFM_ECO_REROUTE_ALL 1] } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
