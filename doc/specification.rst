@@ -287,6 +287,14 @@ The north corners of the die are about 3.4 mm of wire from the clock pin,
 so the trunk runs on the upper layers. The kit's fanout limit of 8 binds the
 tree. The SRAM clock pins are placed at the early end of the skew window.
 
+Synthesis gives each enable one clock gate, whatever the spread of its
+registers. Before the tree is built, each gate is cloned for every group of
+up to 32 of its registers within 200 um, and each clone stands at its
+group's centre, so that the core clock's own tree reaches the clones and
+the tree below a clone stays local. Cloned gates share their enable, test
+enable and clock, so the function is unchanged. A register clock pin that
+the tree leaves at the end of a long branch gets a buffer of its own.
+
 Scan
 ----
 

@@ -281,3 +281,57 @@ is kept beside this table.
      - 0
      - 1.457
      - Memory column over the core's height, Sign-off runs
+   * - cts-7 to cts-10
+     - clock tree on place-9 with the clock gates split, four settings
+     - -0.038 to +0.001
+     -
+     - +0.049 to +0.050
+     -
+     -
+     -
+     - Clock gates split by place
+   * - cts-11
+     - clock tree on place-9, gates split, far clock pins buffered, repaired
+     - -0.021
+     - -0.088
+     - +0.050
+     -
+     -
+     - 1.551
+     - Clock gates split by place
+   * - grt-19
+     - global route of cts-11 with repair
+     - -0.388
+     - -3.648
+     - (not repaired)
+     - 0
+     -
+     - 1.572
+     - Clock gates split by place
+   * - route-6
+     - detailed route of grt-19, fill, GDS
+     - -1.930
+     - -16.00
+     - -0.345
+     - 0
+     - 0
+     - 1.583
+     - Clock gates split by place
+   * - eco-4
+     - ECO on route-6 with sizing on the extracted load and antenna rounds, fill, GDS, whole sign-off
+     - -0.77 (flow); -1.097 (sign-off)
+     - -44.18 (flow)
+     - -0.086 (sign-off)
+     - 0
+     - 0
+     - 1.591
+     - Clock gates split by place, ECO sized on the extracted load, Sign-off runs
+   * - eco-5
+     - second ECO round on eco-4, on sign-off's extraction; stopped three times with DRT-1231, then run with every net routed again
+     -
+     -
+     -
+     -
+     -
+     -
+     - ECO sized on the extracted load

@@ -1,15 +1,15 @@
 name,figure,value
 cfm,bench_track_latency_cycles,8069
-cfm,cell_area_um2,1.45687e+06
+cfm,cell_area_um2,1.59061e+06
 cfm,core_area_um2,4.37692e+06
 cfm,die_area_um2,4.41451e+06
 cfm,excepted_endpoints,163
 cfm,exceptions,13
-cfm,hold_slack_ns,0.013634
+cfm,hold_slack_ns,-0.08561
 cfm,max_delays_ns,28.47
 cfm,period_ns,8.47
-cfm,power_mw,127.061
-cfm,setup_slack_ns,0.000387
+cfm,power_mw,153.701
+cfm,setup_slack_ns,-1.09705
 cfm,synth_cells,90180
-cfm,timed_endpoints,74494
-cfm,wire_length_um,5.97764e+06
+cfm,timed_endpoints,77846
+cfm,wire_length_um,6.20426e+06

@@ -132,3 +132,56 @@ sign-off's parasitics, meets setup and hold at every corner. The slew and
 capacitance misses that remain sit on nets that the resizer reported as
 repaired on its own wire estimate. The DRC deck took about 36 minutes of
 each run.
+
+Split-gate layout
+-----------------
+
+A whole run (``signoff run signoff/cfm.toml -j 7 -D
+results=build/flow/results/ihp-sg13g2/cfm/eco --out build/signoff/cfm-eco4
+--record``) judged the first ECO round of the split-gate layout (eco-4),
+built by commit ``7ca27ae``, whose first round routes as that of
+``c6eb494``. It took 39 minutes and ended in::
+
+    SIGNOFF OPEN cfm (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-3
+     - eco-4
+   * - Worst setup, slow corner (ns)
+     - +0.0004
+     - -1.097 (46 endpoints)
+   * - Worst hold, fast corner (ns)
+     - +0.014
+     - -0.086 (8 endpoints)
+   * - Slew misses, slow corner
+     - 73 pins, worst 4.25 ns
+     - 10 pins, worst 2.777 ns
+   * - Capacitance misses, slow corner
+     - 243 pins, worst 793 fF
+     - 72 pins, worst 655.8 fF
+   * - Antenna nets
+     - 6
+     - 0
+   * - Clock slew at register clock pins, typical (ps)
+     - 589
+     - 90.6
+   * - Clock skew, sign-off's figure (ns)
+     -
+     - 1.023
+   * - Placed cells, cell area
+     - 63,769, 1.457 mm2
+     - 67,799, 1.591 mm2
+   * - Power on the workload (mW)
+     - 127.1
+     - 153.7 (70.9 in the clock network)
+   * - IR drop
+     - 0.12%
+     - 0.096%
+
+The setup misses end at the enables of the split clock gates, which the
+second ECO round, on sign-off's own extraction, was to repair. The project's
+clock check on eco-4 read 3.181 ns of insertion delay at the slow corner and
+0.994 ns (slow) and 0.650 ns (fast) of skew.

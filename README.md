@@ -10,39 +10,44 @@ chip's 144-bit frame-buffer write bus through one register.
 
 <img src="doc/images/cfm_final.png" width="240" alt="Final layout">
 
-*Layout after the second ECO round (`make picture`, drawn by `scripts/layout_picture.py`):
+*Layout after the first ECO round of run `eco-4` (drawn by `scripts/layout_picture.py`, as `make picture` draws the second round's):
 SRAM column over the full height on the west, engines 0 to 3 in red, orange, yellow and green,
 stores' registers in cyan, crossbar in blue, writer in teal, tracker in
 pink, pass-through flops in white.*
 
 The block is **not signed off**. The RTL is frozen, and the layout is
 routed clean: the whole sign-off (`signoff run signoff/cfm.toml`, both
-modes, slow, typical and fast corners) passes routing, DRC, LVS, setup and
-hold, and ends in SIGNOFF OPEN. Antenna, clock slew, slew and capacitance
-stay open in sign-off, and the clock insertion delay and skew and the fast
-model's earliest clock-to-output in the project's own checks, each listed
-in `signoff/pending` with its figure. The figures below come from the layout built by commit
-`9cbd24e` (runs `route-5`, `eco-2` and `eco-3` in `runs/`), judged by that
-sign-off run and by the project's own checks.
+modes, slow, typical and fast corners) on the first ECO round's GDS passes
+routing, DRC, LVS, antenna, clocks (clock slew at the registers 90.6 ps
+against 150 ps) and 22 other checks, and ends in SIGNOFF OPEN. Setup and
+hold (`slack`) and slew and capacitance (`electrical`) stay open in
+sign-off, and the clock insertion delay and skew and the fast model's
+earliest clock-to-output in the project's own checks, each listed in
+`signoff/pending` with its figure. The figures below come from the layout
+built by commit `7ca27ae` through the first ECO round (`make eco`; runs
+`cts-11`, `grt-19`, `route-6` and `eco-4` in `runs/`), judged by that
+sign-off run and by the project's own checks. The second ECO round
+(`make eco2`, which `make signoff` and `make views` use) had not finished
+when that run was made, so no sign-off figure of it is given here.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.47 ns | +0.0004 ns worst setup slack, extracted, 5% OCV, 0.25 ns uncertainty | sign-off on eco-3 |
-| Hold, every corner and mode | no negative slack | met, worst +0.0136 ns on `clk_core` at the fast corner | sign-off on eco-3 |
+| Core clock, slow corner | 8.47 ns | -1.097 ns worst setup slack (missed, 46 endpoints at the split clock gates' enables), extracted, 5% OCV, 0.25 ns uncertainty | sign-off on eco-4 |
+| Hold, every corner and mode | no negative slack | -0.086 ns at the fast corner (missed, 8 endpoints) | sign-off on eco-4 |
 | Track latency, 512 features per image, Q = 4 | 10,000 cycles | 8,069 cycles | bench `test=workload` |
 | Pass-through latency | exactly one cycle | one cycle in every cycle of every bench run, through both resets | bench, all runs |
-| Cells | about 32,000 | 45,447 logic cells after synthesis; 63,769 placed cells with buffers, clock tree, 1,016 diodes and taps, 1.457 mm2 | sign-off on eco-3 |
+| Cells | about 32,000 | 45,447 logic cells after synthesis; 67,799 placed cells with buffers, clock tree, 1,676 cloned clock gates, diodes and taps, 1.591 mm2 | sign-off on eco-4 |
 | Utilization at start | 53% | 52.97% at the floorplan | place-9 |
 | Outline, frozen | 1.5 times as tall as wide | die 1,717.44 x 2,570.40 um (1.4966), core 1,707.84 x 2,562.84 um (1.5006) | `make check-outline` |
-| Core clock insertion delay | 2.7 ns | 3.398 ns at the slow corner (missed), 1.879 ns at the fast corner | `make check-clock` on eco-3 |
-| Core clock skew | 0.6 ns | 1.017 ns slow, 0.768 ns fast (missed) | `make check-clock` on eco-3 |
-| Static IR drop | 3% per rail | 0.12% (1.4 mV) on VSS and 0.09% (1.1 mV) on VDD at 127.1 mW on the workload, with every TopMetal1 supply pin taken as ideal | sign-off on eco-3 |
-| Layers | Metal1 to TopMetal1 | no TopMetal2 shape in the GDS | `make check-tm2` on eco-3 |
-| Pin match, east to west | same offsets and layers | 144 pairs equal | `make check-pins` on eco-3 |
-| Liberty models | within 3% of the block's own timing | every figure at the slow and typical corners within 3%; at the fast corner the earliest clock-to-output of 14 outputs is up to 3.19% off (missed) | `make check-model` on eco-3 |
-| DRC and LVS | clean | clean, with the SRAMs as the kit's black boxes | sign-off on eco-3 |
+| Core clock insertion delay | 2.7 ns | 3.181 ns at the slow corner (missed), 1.676 ns at the fast corner | `make check-clock` on eco-4 |
+| Core clock skew | 0.6 ns | 0.994 ns slow, 0.650 ns fast (missed) | `make check-clock` on eco-4 |
+| Static IR drop | 3% per rail | 0.096% (1.15 mV) on VSS and 0.093% (1.12 mV) on VDD at 153.7 mW on the workload, with every TopMetal1 supply pin taken as ideal | sign-off on eco-4 |
+| Layers | Metal1 to TopMetal1 | no TopMetal2 shape in the GDS | `make check-tm2` on eco-4 |
+| Pin match, east to west | same offsets and layers | 144 pairs equal | `make check-pins` on eco-4 |
+| Liberty models | within 3% of the block's own timing | every figure at the slow and typical corners within 3%; at the fast corner 20 earliest clock-to-output figures are up to 3.43% off (missed) | `make check-model` on eco-4's views |
+| DRC and LVS | clean | clean, with the SRAMs as the kit's black boxes | sign-off on eco-4 |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off |
 
@@ -105,22 +110,27 @@ Closed:
   interface
 - Floorplan with the memory column over the core's full height, pins,
   power grid, scan replacement and eight balanced chains with lockup
-  latches and a buffer at every scan port, placement, a clock tree whose
-  drivers all stay within the kit's fanout limit of 8, global route without
+  latches and a buffer at every scan port, placement, clock gates split by
+  the places of their registers (1,676 clones), a clock tree whose drivers
+  all stay within the kit's fanout limit of 8 and whose register clock pins
+  see at most 90.6 ps of slew at the typical corner, global route without
   overflow, a detailed route that converges to no violation, fill, GDS, and
-  two ECO rounds on the routed database (the second against sign-off's own
-  extraction)
-- A whole sign-off run on the second ECO round's GDS, in both modes at the
-  slow, typical and fast corners. It ends in SIGNOFF OPEN, with these 26
-  checks passing: lock, design, bench, coverage, mutants, gatesim, size,
-  equiv, rtl, structure, crossings, placement, macros, grid, routing, drc,
-  lvs, slack, power, ir, corners, parasitics, sdc, constrained, exceptions
-  and goals. The run wrote `runs/signoff.csv` (`--record`), so its record
-  check had nothing to compare.
+  a first ECO round on the routed database that sizes drivers on their
+  extracted load and repairs antennas after its route
+  (`runs/clock_gate_split.rst`, `runs/eco_extracted_load.rst`)
+- A whole sign-off run on the first ECO round's GDS (run `eco-4`), in both
+  modes at the slow, typical and fast corners. It ends in SIGNOFF OPEN,
+  with these 27 checks passing: lock, design, bench, coverage, mutants,
+  gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+  routing, antenna, drc, lvs, clocks, power, ir, corners, parasitics, sdc,
+  constrained, exceptions and goals. The run wrote `runs/signoff.csv`
+  (`--record`), so its record check had nothing to compare.
 - The project's own checks, each seen to fail on the bad input that
-  `make check-rejects` builds. On the final database the pin match, the
-  scan shift through all eight chains, the four-state simulation, the
-  outline and the TopMetal2 check pass. The SDC sets no clock slew limit,
+  `make check-rejects` builds (run on commit `a28c637`; the checks have not
+  changed since). On eco-4's database the pin match, the scan shift through
+  all eight chains, the four-state simulation and the TopMetal2 check pass;
+  the outline check passed on the floorplan that eco-4 shares (commit
+  `a28c637`). The SDC sets no clock slew limit,
   so no clock slew check of the project's own is needed.
 - TopMetal2 belongs to the chip, so `make check-tm2` requires that the
   block's GDS holds no TopMetal2 shape. The kit's TopMetal2 spacing rule for
@@ -132,21 +142,27 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Antenna: 6 nets over the ratio of 200 (worst 733.78), left by the second
-  ECO round, whose antenna repair comes before its reroute.
-- Slew and capacitance at the slow corner: 73 pins over the slew limit and
-  243 over the capacitance limit, on fan-out buffers and single loads
-  behind long, detoured wires. The ECO's `repair_design` judges the nets it
-  repairs on its own wire estimate and reports them fixed.
-- Clock insertion delay (3.398 ns), skew (1.017 ns slow, 0.768 ns fast) and
-  the sharpness of the clock edges at the registers (589 ps against
-  150 ps). Engine 2's registers spread over 1.26 x 1.26 mm, and the tree
-  builder joins some of their leaf clusters to taps up to 1.36 mm away
-  (`runs/full_height_column.rst`). The buffers at the branching points
-  that keep the fanout within 8 also added stages.
-- The Liberty models hold one clock-to-output value per arc, so the
-  earliest clock-to-output of 14 outputs is up to 3.19% late at the fast
-  corner.
+- Setup at the slow corner: 46 endpoints, worst -1.097 ns, at the enables
+  of the split clock gates. An enable reaches up to 38 clones across its
+  engine through `sg13g2_buf_1` fan-out trees that route round the SRAMs,
+  and a clone's clock arrives about 0.6 ns ahead of its registers'. Hold at
+  the fast corner: 8 endpoints, worst -0.086 ns. The second ECO round
+  repairs against sign-off's own extraction: its incremental route stopped
+  with DRT-1231 on a pin it had not touched, and it now routes every net
+  again (commit `7ca27ae`); that build had not finished when the sign-off
+  run was made.
+- Slew and capacitance at the slow corner: 10 pins over the slew limit
+  (worst 2.777 ns against 2.507 ns) and 72 over the capacitance limit
+  (worst 655.8 fF against 600 fF; 8 at the typical corner), on nets that
+  route round the SRAMs (eco-3 had 73 and 243).
+- Clock insertion delay (3.181 ns at the slow corner against 2.7 ns) and
+  skew (0.994 ns slow, 0.650 ns fast, against 0.6 ns). The tree has up to
+  16 buffer stages ahead of a split clock gate, whose own delay is 0.49 ns
+  at the slow corner; the placement estimate had read 2.35 ns
+  (`runs/clock_gate_split.rst`).
+- The Liberty models hold one clock-to-output value per arc, so 20
+  earliest clock-to-output figures (APB read data and pready, scan_out[6])
+  are up to 3.43% off at the fast corner.
 - The IR drop is measured with ideal supplies on every TopMetal1 pin, and
   the grid has no horizontal Metal5 straps over the logic area.
 - The die is 1.4966 times as tall as wide and the core 1.5006, both within
