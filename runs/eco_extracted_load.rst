@@ -95,3 +95,16 @@ gates: an enable reaches up to 38 clones over the engine's spread through
 a tree of ``sg13g2_buf_1`` fan-out buffers, one of which drove 330 fF with
 a 2.07 ns edge, and a clone's clock arrives about 0.6 ns ahead of its
 registers'.
+
+The third build of eco-5, with every net routed again, converged to no
+router violation; its antenna rounds found 80 nets, then 7, and ended with
+none. Its ``ECO:`` lines::
+
+    eco-5  246 cells changed, 1152 with their neighbours, 66443 nets routed again
+    eco-5  after the ECO, changed nets estimated: worst setup 0.018 ns, worst hold 0.050 ns, setup 0, hold 0, slew 0, capacitance 2, fanout 15, antenna 0, drc 0
+
+Sign-off on eco-5 then read 43 setup misses (worst -1.619 ns) at the same
+gate enables, no hold miss, no slew miss and 16 capacitance misses (worst
+354.6 fF against 300 fF): the repair had been made on the first round's
+extraction, and the reroute of every net moved the wires it was made for.
+

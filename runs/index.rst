@@ -327,11 +327,11 @@ is kept beside this table.
      - 1.591
      - Clock gates split by place, ECO sized on the extracted load, Sign-off runs
    * - eco-5
-     - second ECO round on eco-4, on sign-off's extraction; stopped three times with DRT-1231, then run with every net routed again
-     -
-     -
-     -
-     -
-     -
-     -
-     - ECO sized on the extracted load
+     - second ECO round on eco-4, on sign-off's extraction; stopped three times with DRT-1231, then run with every net routed again; fill, GDS, whole sign-off
+     - -0.97 (flow); -1.619 (sign-off)
+     - -70.85 (flow)
+     - +0.034 (sign-off)
+     - 0
+     - 0
+     - 1.593
+     - ECO sized on the extracted load, Sign-off runs

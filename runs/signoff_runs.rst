@@ -150,38 +150,61 @@ built by commit ``7ca27ae``, whose first round routes as that of
    * - Figure
      - eco-3
      - eco-4
+     - eco-5
    * - Worst setup, slow corner (ns)
      - +0.0004
      - -1.097 (46 endpoints)
+     - -1.619 (43 endpoints)
    * - Worst hold, fast corner (ns)
      - +0.014
      - -0.086 (8 endpoints)
+     - +0.034
    * - Slew misses, slow corner
      - 73 pins, worst 4.25 ns
      - 10 pins, worst 2.777 ns
+     - 0
    * - Capacitance misses, slow corner
      - 243 pins, worst 793 fF
      - 72 pins, worst 655.8 fF
+     - 16 pins, worst 354.6 fF
    * - Antenna nets
      - 6
+     - 0
      - 0
    * - Clock slew at register clock pins, typical (ps)
      - 589
      - 90.6
+     - 90.6
    * - Clock skew, sign-off's figure (ns)
      -
      - 1.023
+     - 0.979
    * - Placed cells, cell area
      - 63,769, 1.457 mm2
      - 67,799, 1.591 mm2
+     - 68,057, 1.593 mm2
    * - Power on the workload (mW)
      - 127.1
      - 153.7 (70.9 in the clock network)
+     - 153.6 (70.8 in the clock network)
    * - IR drop
      - 0.12%
+     - 0.096%
      - 0.096%
 
 The setup misses end at the enables of the split clock gates, which the
 second ECO round, on sign-off's own extraction, was to repair. The project's
 clock check on eco-4 read 3.181 ns of insertion delay at the slow corner and
 0.994 ns (slow) and 0.650 ns (fast) of skew.
+
+A second whole run (``-D results=build/flow/results/ihp-sg13g2/cfm/eco2
+--out build/signoff/cfm --record``) judged the second ECO round (eco-5),
+built by the same commit with every net routed again. It took 40 minutes,
+rewrote ``runs/signoff.csv`` and ended in::
+
+    SIGNOFF OPEN cfm (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Hold is met there, and no slew miss is left, but setup misses by more than
+in eco-4, at the same gate enables. The project's clock check on eco-5 read
+3.137 ns of insertion delay at the slow corner and 0.959 ns (slow) and
+0.616 ns (fast) of skew.
