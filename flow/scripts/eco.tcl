@@ -90,6 +90,14 @@ proc limit_violations { } {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
+  set found [parse_violations $text]
+  if { [env_var_exists_and_non_empty CFM_ECO_CAP_MARGIN] } {
+    set found [concat $found [margin_violations [dict create {*}[join [lmap v $found { list [lindex $v 1] 1 }]]]]]
+  }
+  return $found
+}
+
+proc parse_violations { text } {
   set found {}
   set kind ""
   foreach line [split $text "\n"] {
@@ -103,6 +111,80 @@ proc limit_violations { } {
   return $found
 }
 
+# capacitance limits of the kit's cells
+# The limit of each cell's outputs is read from the first Liberty file of
+# the standard cells, with the library's default for a cell that names none.
+proc cell_cap_limits { } {
+  global cell_cap_limits
+  if { [info exists cell_cap_limits] } {
+    return $cell_cap_limits
+  }
+  set file [lsearch -inline -glob $::env(LIB_FILES) *sg13g2_stdcell_*]
+  if { $file eq "" } {
+    utl::error FLW 931 "No standard cell Liberty file in LIB_FILES"
+  }
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {default_max_capacitance\s*:\s*([0-9.]+)} $text -> default] } {
+    utl::error FLW 932 "No default_max_capacitance in $file"
+  }
+  set found [dict create]
+  set cells {}
+  set cell ""
+  foreach {match name limit} [regexp -all -inline {cell\s*\(\s*"?(\w+)"?\s*\)|max_capacitance\s*:\s*([0-9.]+)} $text] {
+    if { $name ne "" } {
+      set cell $name
+      lappend cells $cell
+    } elseif { $cell ne "" } {
+      if { [dict exists $found $cell] } {
+        set limit [expr { min([dict get $found $cell], $limit) }]
+      }
+      dict set found $cell $limit
+    }
+  }
+  set cell_cap_limits [dict create]
+  foreach cell $cells {
+    dict set cell_cap_limits $cell [expr { [dict exists $found $cell] ? [dict get $found $cell] : $default }]
+  }
+  return $cell_cap_limits
+}
+
+# pins within the margin of their cell's capacitance limit
+# A round that routes every net again moves each extracted load by a few
+# percent: after the second round of eco-5, sign-off found 16 pins up to
+# 18% over the limit that the round had left just under it. With
+# CFM_ECO_CAP_MARGIN set to a fraction, a standard cell output whose load
+# exceeds that fraction of its limit counts as a violation too. The design
+# limit is lowered to find the candidates, then raised above every cell's
+# limit again, so that the cells' own limits hold for the rest of the round.
+proc margin_violations { known } {
+  set margin $::env(CFM_ECO_CAP_MARGIN)
+  set limits [cell_cap_limits]
+  set lowest [tcl::mathfunc::min {*}[dict values $limits]]
+  set_max_capacitance [expr { $margin * $lowest }] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set_max_capacitance 1000 [current_design]
+  set found {}
+  foreach violation [parse_violations $text] {
+    lassign $violation kind name limit value
+    if { [dict exists $known $name] || [string first / $name] < 0 } {
+      continue
+    }
+    set master [get_property [get_cells -of_objects [get_pins $name]] ref_name]
+    if { ![dict exists $limits $master] } {
+      continue
+    }
+    set own [dict get $limits $master]
+    if { $value > $margin * $own } {
+      lappend found [list capacitance $name [expr { $margin * $own }] $value]
+    }
+  }
+  return $found
+}
+
 proc cell_family { master } {
   if { ![regexp {^(.*_)([0-9]+)$} $master -> stem size] } {
     return {}
@@ -111,7 +193,7 @@ proc cell_family { master } {
   foreach cell [get_lib_cells ${stem}*] {
     set name [get_name $cell]
     set usable 1
-    foreach pattern $::env(DONT_USE_CELLS) {
+    foreach pattern [concat $::env(DONT_USE_CELLS) [eco_dont_use]] {
       if { [string match $pattern $name] } {
         set usable 0
       }
@@ -121,6 +203,19 @@ proc cell_family { master } {
     }
   }
   return [list $stem $size [lsort -integer -unique $sizes]]
+}
+
+# cells that this round leaves out
+# A net that the round creates has no extracted parasitics until it is
+# routed, so the round sees only its pins' load: in the second round of
+# eco-5, repair_design split a fan-out with an sg13g2_buf_1 whose routed
+# net then carried 354.6 fF, and the setup repair saw it as met. With
+# CFM_ECO_DONT_USE, such cells (the weakest buffers) are left out.
+proc eco_dont_use { } {
+  if { [env_var_exists_and_non_empty CFM_ECO_DONT_USE] } {
+    return $::env(CFM_ECO_DONT_USE)
+  }
+  return {}
 }
 
 proc size_to_extracted_load { } {
@@ -219,15 +314,27 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(CFM_ROOT)/flow/scripts/global_route.tcl
 global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-if { [dict get $before slew] || [dict get $before capacitance] } {
+set_dont_use [concat $::env(DONT_USE_CELLS) [eco_dont_use]]
+if { [dict get $before slew] || [dict get $before capacitance] || [env_var_exists_and_non_empty CFM_ECO_CAP_MARGIN] } {
   size_to_extracted_load
 }
 if { [dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout] } {
   repair_design
 }
-if { [dict get $before setup] || [dict get $before hold] } {
-  repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# setup by sizing first
+# Sizing keeps every net and its extracted parasitics, so the repair sees
+# the true load; a buffer's new net is seen with its pins only. With
+# CFM_ECO_SETUP_MARGIN set, a pass that only sizes cells and swaps pins
+# repairs setup to that margin before the full repair.
+set setup_args {}
+if { [env_var_exists_and_non_empty CFM_ECO_SETUP_MARGIN] } {
+  set setup_args [list -setup_margin $::env(CFM_ECO_SETUP_MARGIN)]
+  if { [sta::worst_slack_cmd max] < [sta::time_ui_sta $::env(CFM_ECO_SETUP_MARGIN)] } {
+    repair_timing -setup {*}$setup_args -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+  }
+}
+if { [dict get $before setup] || [dict get $before hold] || [llength $setup_args] } {
+  repair_timing {*}$setup_args -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
 # legalize only new and resized cells
@@ -356,4 +463,10 @@ dict set after drc [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
 record "after the ECO, changed nets estimated" $after
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# With the capacitance margin, the design limit was changed in this
+# session, so the source's constraints are passed on as they were.
+if { [env_var_exists_and_non_empty CFM_ECO_CAP_MARGIN] } {
+  file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+} else {
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
