@@ -26,8 +26,10 @@ eco2_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco/6_final.odb $(FLOW_SETTIN
 	flow/scripts/global_route.tcl
 eco3_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco2/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
 	flow/scripts/global_route.tcl flow/eco3.mk
+eco4_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco3/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
+	flow/scripts/global_route.tcl flow/eco4.mk
 
-.PHONY: synth floorplan place cts grt route eco eco2 eco3 check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 check-floorplan clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -38,6 +40,7 @@ route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 eco2: $(STAMPS)/eco2.done
 eco3: $(STAMPS)/eco3.done
+eco4: $(STAMPS)/eco4.done
 
 # A stage reruns when the content of its inputs changes: each hash file is
 # rewritten only when the hash differs, and the stage depends on its date.
@@ -126,6 +129,18 @@ $(STAMPS)/eco3.done: $(STAMPS)/eco3.hash
 	$(ORFS_ECO3) do-6_report do-gds
 	touch $@
 
+# The fourth round's settings are in a file of their own too.
+include flow/eco4.mk
+
+$(STAMPS)/eco4.hash: $(STAMPS)/eco3.done
+$(STAMPS)/eco4.done: $(STAMPS)/eco4.hash
+	signoff run signoff/cfm.toml --only parasitics -D results=$(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco3 \
+		--out $(ECO3_PARASITICS)
+	$(ORFS_ECO4) clean_finish
+	$(ORFS_ECO4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO4) do-6_report do-gds
+	touch $@
+
 check-floorplan: place
 	CFM_BUILD=$(FLOW_BUILD) openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -141,9 +156,9 @@ include tb/bench.mk
 PICTURE ?= doc/images/cfm_final.png
 
 .PHONY: picture
-picture: eco3
+picture: eco4
 	@mkdir -p $(dir $(PICTURE))
-	openroad -python -no_splash -exit scripts/layout_picture.py $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco3/6_final.odb $(PICTURE)
+	openroad -python -no_splash -exit scripts/layout_picture.py $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4/6_final.odb $(PICTURE)
 
 # continuous integration
 # The function checks and the flow run side by side, on separate cores.
@@ -192,10 +207,10 @@ check-rejects: place views
 # It rebuilds the layout through both ECO rounds, runs every check of the
 # sign-off command on the last round's database, then the project's own
 # checks.
-ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco3
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4
 
 .PHONY: signoff
-signoff: eco3
+signoff: eco4
 	$(SIGNOFF) -j 8 -D results=$(ECO_RESULTS) --out build/signoff/cfm ; \
 	status=$$? ; \
 	$(MAKE) -k check-pins check-scan check-xsim check-clock check-outline check-tm2 check-model \

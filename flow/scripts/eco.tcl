@@ -315,6 +315,17 @@ remove_fillers
 source $::env(CFM_ROOT)/flow/scripts/global_route.tcl
 global_route -start_incremental
 set_dont_use [concat $::env(DONT_USE_CELLS) [eco_dont_use]]
+# cells for hold only
+# In the third round of eco-6, with the two weakest buffers left out,
+# repair_design split a fan-out of the tracker with sg13g2_dlygate4sd3_1, a
+# delay cell, which then took 1.51 ns on its routed net. With
+# CFM_ECO_HOLD_CELLS set, those cells are left out of every repair but the
+# hold repair, which runs on its own after the setup repair.
+set hold_cells {}
+if { [env_var_exists_and_non_empty CFM_ECO_HOLD_CELLS] } {
+  set hold_cells [get_lib_cells $::env(CFM_ECO_HOLD_CELLS)]
+  set_dont_use $hold_cells
+}
 if { [dict get $before slew] || [dict get $before capacitance] || [env_var_exists_and_non_empty CFM_ECO_CAP_MARGIN] } {
   size_to_extracted_load
 }
@@ -333,7 +344,11 @@ if { [env_var_exists_and_non_empty CFM_ECO_SETUP_MARGIN] } {
     repair_timing -setup {*}$setup_args -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
   }
 }
-if { [dict get $before setup] || [dict get $before hold] || [llength $setup_args] } {
+if { [llength $hold_cells] } {
+  repair_timing -setup {*}$setup_args -verbose
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} elseif { [dict get $before setup] || [dict get $before hold] || [llength $setup_args] } {
   repair_timing {*}$setup_args -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
