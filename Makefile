@@ -28,8 +28,10 @@ eco3_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco2/6_final.odb $(FLOW_SETTI
 	flow/scripts/global_route.tcl flow/eco3.mk
 eco4_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco3/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
 	flow/scripts/global_route.tcl flow/eco4.mk
+eco5_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
+	flow/scripts/global_route.tcl flow/eco5.mk
 
-.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 eco5 check-floorplan clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -41,6 +43,7 @@ eco: $(STAMPS)/eco.done
 eco2: $(STAMPS)/eco2.done
 eco3: $(STAMPS)/eco3.done
 eco4: $(STAMPS)/eco4.done
+eco5: $(STAMPS)/eco5.done
 
 # A stage reruns when the content of its inputs changes: each hash file is
 # rewritten only when the hash differs, and the stage depends on its date.
@@ -139,6 +142,18 @@ $(STAMPS)/eco4.done: $(STAMPS)/eco4.hash
 	$(ORFS_ECO4) clean_finish
 	$(ORFS_ECO4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO4) do-6_report do-gds
+	touch $@
+
+# The fifth round's settings are in a file of their own too.
+include flow/eco5.mk
+
+$(STAMPS)/eco5.hash: $(STAMPS)/eco4.done
+$(STAMPS)/eco5.done: $(STAMPS)/eco5.hash
+	signoff run signoff/cfm.toml --only parasitics -D results=$(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4 \
+		--out $(ECO4_PARASITICS)
+	$(ORFS_ECO5) clean_finish
+	$(ORFS_ECO5) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO5) do-6_report do-gds
 	touch $@
 
 check-floorplan: place

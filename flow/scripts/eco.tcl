@@ -220,9 +220,16 @@ proc eco_dont_use { } {
 
 proc size_to_extracted_load { } {
   # A buffered net keeps its extracted parasitics on the driver until it
-  # is routed again, so its driver is left alone in later passes.
-  set handled [dict create]
-  set buffered 0
+  # is routed again, so its driver is left alone in later passes, and in
+  # a later call of the round. The buffers are numbered across calls.
+  global load_handled load_buffered
+  if { ![info exists load_handled] } {
+    set load_handled [dict create]
+    set load_buffered 0
+  }
+  set handled $load_handled
+  set buffered $load_buffered
+  set first_buffer $load_buffered
   set sized 0
   for { set pass 0 } { $pass < 4 } { incr pass } {
     set violations [limit_violations]
@@ -286,7 +293,9 @@ proc size_to_extracted_load { } {
     }
     puts "ECO: pass $pass on the extracted load, [llength $violations] pins over, [dict size $wanted] drivers"
   }
-  puts "ECO: $sized drivers sized and $buffered nets buffered on their extracted load, [llength [limit_violations]] pins left over"
+  set load_handled $handled
+  set load_buffered $buffered
+  puts "ECO: $sized drivers sized and [expr { $buffered - $first_buffer }] nets buffered on their extracted load, [llength [limit_violations]] pins left over"
 }
 
 file delete $report_file $::env(REPORTS_DIR)/6_0_eco_limits.rpt
@@ -329,7 +338,50 @@ if { [env_var_exists_and_non_empty CFM_ECO_HOLD_CELLS] } {
 if { [dict get $before slew] || [dict get $before capacitance] || [env_var_exists_and_non_empty CFM_ECO_CAP_MARGIN] } {
   size_to_extracted_load
 }
-if { [dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout] } {
+# fan-out without the antenna diodes
+# The limit checks count an antenna diode as a load, sign-off does not. In
+# the third and fourth rounds every fan-out miss that the round counted was
+# a diode's (15 and 23; sign-off found none), and repair_design split each
+# such net with a buffer whose new net the round could not see. With
+# CFM_ECO_FANOUT_WITHOUT_DIODES set, the fan-out misses are counted again
+# without the diodes, and if none is left and the sizing on the extracted
+# load left no pin over its limit, repair_design is not run: it would
+# repair the diodes' fan-out anyway, since the Liberty's default limit of 8
+# holds beside the constraints', and it judges slew and capacitance on its
+# own wire estimate, where the sizing above judged them on the extraction.
+proc fanout_without_diodes { } {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set misses 0
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+\S*\s*\(VIOLATED\)} $line -> name limit fanout] } {
+      continue
+    }
+    set pin [sta::sta_to_db_pin [get_pins $name]]
+    set loads 0
+    foreach iterm [[$pin getNet] getITerms] {
+      if { [$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" } {
+        continue
+      }
+      incr loads
+    }
+    if { $loads > $limit } {
+      incr misses
+    }
+  }
+  return $misses
+}
+set design_repair [expr { [dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout] }]
+if { [env_var_exists_and_non_empty CFM_ECO_FANOUT_WITHOUT_DIODES] } {
+  set real_fanout [fanout_without_diodes]
+  set left [llength [limit_violations]]
+  puts "ECO: [dict get $before fanout] fan-out misses counted with the antenna diodes, $real_fanout without them; $left pins over their slew or capacitance limit"
+  if { $real_fanout == 0 && $left == 0 } {
+    set design_repair 0
+  }
+}
+if { $design_repair } {
   repair_design
 }
 # setup by sizing first
@@ -346,6 +398,10 @@ if { [env_var_exists_and_non_empty CFM_ECO_SETUP_MARGIN] } {
 }
 if { [llength $hold_cells] } {
   repair_timing -setup {*}$setup_args -verbose
+  # The setup repair upsizes loads, which adds to their drivers' loads.
+  if { [env_var_exists_and_non_empty CFM_ECO_FANOUT_WITHOUT_DIODES] } {
+    size_to_extracted_load
+  }
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } elseif { [dict get $before setup] || [dict get $before hold] || [llength $setup_args] } {
