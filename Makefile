@@ -144,7 +144,8 @@ $(STAMPS)/eco4.done: $(STAMPS)/eco4.hash
 	$(ORFS_ECO4) do-6_report do-gds
 	touch $@
 
-# The fifth round's settings are in a file of their own too.
+# The fifth round's settings are in a file of their own too. Sign-off, the
+# views and the picture take its database.
 include flow/eco5.mk
 
 $(STAMPS)/eco5.hash: $(STAMPS)/eco4.done
@@ -171,9 +172,9 @@ include tb/bench.mk
 PICTURE ?= doc/images/cfm_final.png
 
 .PHONY: picture
-picture: eco4
+picture: eco5
 	@mkdir -p $(dir $(PICTURE))
-	openroad -python -no_splash -exit scripts/layout_picture.py $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4/6_final.odb $(PICTURE)
+	openroad -python -no_splash -exit scripts/layout_picture.py $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco5/6_final.odb $(PICTURE)
 
 # continuous integration
 # The function checks and the flow run side by side, on separate cores.
@@ -222,10 +223,10 @@ check-rejects: place views
 # It rebuilds the layout through both ECO rounds, runs every check of the
 # sign-off command on the last round's database, then the project's own
 # checks.
-ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco5
 
 .PHONY: signoff
-signoff: eco4
+signoff: eco5
 	$(SIGNOFF) -j 8 -D results=$(ECO_RESULTS) --out build/signoff/cfm ; \
 	status=$$? ; \
 	$(MAKE) -k check-pins check-scan check-xsim check-clock check-outline check-tm2 check-model \
