@@ -120,42 +120,30 @@ $(STAMPS)/eco2.done: $(STAMPS)/eco2.hash
 	$(ORFS_ECO2) do-6_report do-gds
 	touch $@
 
-# The third round's settings are in a file of their own, an input of the round.
-include flow/eco3.mk
+# Later rounds
+# Each later round repairs the round before against sign-off's extraction
+# of it, in a flow variant of its own. Its settings are in a file of their
+# own, flow/ROUND.mk, an input of the round. Sign-off, the views and the
+# picture take the fifth round's database.
+define eco_round
+include flow/$(1).mk
 
-$(STAMPS)/eco3.hash: $(STAMPS)/eco2.done
-$(STAMPS)/eco3.done: $(STAMPS)/eco3.hash
-	signoff run signoff/cfm.toml --only parasitics -D results=$(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco2 \
-		--out $(ECO2_PARASITICS)
-	$(ORFS_ECO3) clean_finish
-	$(ORFS_ECO3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ECO3) do-6_report do-gds
-	touch $@
+$$(STAMPS)/$(1).hash: $$(STAMPS)/$(2).done
+$$(STAMPS)/$(1).done: $$(STAMPS)/$(1).hash
+	signoff run signoff/cfm.toml --only parasitics -D results=$$(FLOW_BUILD)/results/ihp-sg13g2/cfm/$(2) \
+		--out build/signoff/$(2)-parasitics
+	$$(ORFS) FLOW_VARIANT=$(1) $$(call eco_from,$(2)) $$($(1)_settings) clean_finish
+	$$(ORFS) FLOW_VARIANT=$(1) $$(call eco_from,$(2)) $$($(1)_settings) \
+		run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$$(ORFS) FLOW_VARIANT=$(1) $$(call eco_from,$(2)) $$($(1)_settings) do-6_report do-gds
+	touch $$@
+endef
+eco_from = CFM_ECO_SOURCE=$(abspath $(FLOW_BUILD))/results/ihp-sg13g2/cfm/$(1)/6_final.odb \
+	CFM_ECO_SPEF_DIR=$(abspath build/signoff/$(1)-parasitics)/parasitics
 
-# The fourth round's settings are in a file of their own too.
-include flow/eco4.mk
-
-$(STAMPS)/eco4.hash: $(STAMPS)/eco3.done
-$(STAMPS)/eco4.done: $(STAMPS)/eco4.hash
-	signoff run signoff/cfm.toml --only parasitics -D results=$(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco3 \
-		--out $(ECO3_PARASITICS)
-	$(ORFS_ECO4) clean_finish
-	$(ORFS_ECO4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ECO4) do-6_report do-gds
-	touch $@
-
-# The fifth round's settings are in a file of their own too. Sign-off, the
-# views and the picture take its database.
-include flow/eco5.mk
-
-$(STAMPS)/eco5.hash: $(STAMPS)/eco4.done
-$(STAMPS)/eco5.done: $(STAMPS)/eco5.hash
-	signoff run signoff/cfm.toml --only parasitics -D results=$(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4 \
-		--out $(ECO4_PARASITICS)
-	$(ORFS_ECO5) clean_finish
-	$(ORFS_ECO5) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ECO5) do-6_report do-gds
-	touch $@
+$(eval $(call eco_round,eco3,eco2))
+$(eval $(call eco_round,eco4,eco3))
+$(eval $(call eco_round,eco5,eco4))
 
 check-floorplan: place
 	CFM_BUILD=$(FLOW_BUILD) openroad -no_init -exit scripts/check_floorplan.tcl

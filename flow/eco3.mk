@@ -7,7 +7,5 @@
 # just over their capacitance limit after the reroute. This round leaves
 # out the two weakest buffers, treats a load over 90% of a cell's limit as
 # a violation, and repairs setup by sizing first, to a margin of 0.1 ns.
-ECO2_PARASITICS = build/signoff/eco2-parasitics
-ORFS_ECO3 = $(ORFS) FLOW_VARIANT=eco3 CFM_ECO_SOURCE=$(abspath $(FLOW_BUILD))/results/ihp-sg13g2/cfm/eco2/6_final.odb \
-	CFM_ECO_SPEF_DIR=$(abspath $(ECO2_PARASITICS))/parasitics CFM_ECO_REROUTE_ALL=1 \
+eco3_settings = CFM_ECO_REROUTE_ALL=1 \
 	CFM_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" CFM_ECO_CAP_MARGIN=0.9 CFM_ECO_SETUP_MARGIN=0.1

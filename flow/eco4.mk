@@ -7,8 +7,6 @@
 # output was 2.5 fF over its 64 fF limit, and one net was left over its
 # antenna ratio after three antenna rounds. This round leaves the delay
 # cells to the hold repair alone and allows five antenna rounds.
-ECO3_PARASITICS = build/signoff/eco3-parasitics
-ORFS_ECO4 = $(ORFS) FLOW_VARIANT=eco4 CFM_ECO_SOURCE=$(abspath $(FLOW_BUILD))/results/ihp-sg13g2/cfm/eco3/6_final.odb \
-	CFM_ECO_SPEF_DIR=$(abspath $(ECO3_PARASITICS))/parasitics CFM_ECO_REROUTE_ALL=1 \
+eco4_settings = CFM_ECO_REROUTE_ALL=1 \
 	CFM_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" CFM_ECO_HOLD_CELLS="sg13g2_dlygate*" \
 	CFM_ECO_CAP_MARGIN=0.9 CFM_ECO_SETUP_MARGIN=0.1 CFM_ECO_ANTENNA_ROUNDS=5

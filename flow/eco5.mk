@@ -10,9 +10,7 @@
 # extracted load had already passed. This round counts fan-out without the
 # diodes, sizes on the extracted load again after the setup repair, and
 # repairs setup to a margin of 0.15 ns.
-ECO4_PARASITICS = build/signoff/eco4-parasitics
-ORFS_ECO5 = $(ORFS) FLOW_VARIANT=eco5 CFM_ECO_SOURCE=$(abspath $(FLOW_BUILD))/results/ihp-sg13g2/cfm/eco4/6_final.odb \
-	CFM_ECO_SPEF_DIR=$(abspath $(ECO4_PARASITICS))/parasitics CFM_ECO_REROUTE_ALL=1 \
+eco5_settings = CFM_ECO_REROUTE_ALL=1 \
 	CFM_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" CFM_ECO_HOLD_CELLS="sg13g2_dlygate*" \
 	CFM_ECO_CAP_MARGIN=0.9 CFM_ECO_SETUP_MARGIN=0.15 CFM_ECO_ANTENNA_ROUNDS=5 \
 	CFM_ECO_FANOUT_WITHOUT_DIODES=1
