@@ -95,8 +95,9 @@ by their ``+test`` plusarg.
      - medium
      - One delay cell per SRAM input is budgeted in the store channels, and
        the SRAM clock slew is held near 0.2 ns.
-     - Hold in the whole sign-off run on the second ECO round's layout,
-       which every endpoint meets at every corner and mode
+     - Hold in the whole sign-off runs on the ECO rounds' layouts: every
+       SRAM input meets it at every corner and mode (eco-7 and eco-8; in
+       eco-8 one scan input of a register misses by 1.2 ps)
    * - 10
      - The outline was taken from the Q = 4 netlist, but Q may rise to 5 or
        6 later, which puts the start utilization at about 56 or 59%. The

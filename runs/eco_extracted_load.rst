@@ -105,6 +105,9 @@ none. Its ``ECO:`` lines::
 
 Sign-off on eco-5 then read 43 setup misses (worst -1.619 ns) at the same
 gate enables, no hold miss, no slew miss and 16 capacitance misses (worst
-354.6 fF against 300 fF): the repair had been made on the first round's
-extraction, and the reroute of every net moved the wires it was made for.
+354.6 fF against 300 fF). This record first put that down to the reroute
+of every net. A later net-by-net comparison of the two extractions found
+the reroute had moved them little (median ratio 0.997), and the worst
+path ran through a buffer that the round itself had added, whose new net
+it could not see: see the record of the third to fifth ECO rounds.
 

@@ -335,3 +335,30 @@ is kept beside this table.
      - 0
      - 1.593
      - ECO sized on the extracted load, Sign-off runs
+   * - eco-6
+     - third ECO round on eco-5, on sign-off's extraction, with the two weakest buffers left out, a 90% capacitance margin and setup sized first to 0.1 ns; every net routed again; fill, GDS, whole sign-off
+     - -0.79 (flow); -0.181 (sign-off)
+     - -27.64 (flow)
+     - +0.034 (sign-off)
+     - 0
+     - 0
+     - 1.595
+     - Third to fifth ECO rounds, Sign-off runs
+   * - eco-7
+     - fourth ECO round on eco-6, as eco-6 with the delay cells left to hold repair and five antenna rounds; every net routed again; fill, GDS, whole sign-off
+     - -0.02 (flow); -0.182 (sign-off)
+     - -0.02 (flow)
+     - +0.039 (sign-off)
+     - 0
+     - 0
+     - 1.597
+     - Third to fifth ECO rounds, Sign-off runs
+   * - eco-8
+     - fifth ECO round on eco-7, as eco-7 with fan-out counted without the antenna diodes (no repair_design), sizing again after setup and a 0.15 ns setup margin; every net routed again; fill, GDS, whole sign-off
+     - +0.21 (flow); met (sign-off)
+     - 0 (flow)
+     - -0.0012 (sign-off, 1 endpoint)
+     - 0
+     - 0
+     - 1.598
+     - Third to fifth ECO rounds, Sign-off runs

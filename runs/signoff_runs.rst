@@ -208,3 +208,99 @@ Hold is met there, and no slew miss is left, but setup misses by more than
 in eco-4, at the same gate enables. The project's clock check on eco-5 read
 3.137 ns of insertion delay at the slow corner and 0.959 ns (slow) and
 0.616 ns (fast) of skew.
+
+Third ECO round
+---------------
+
+A whole run (``signoff run signoff/cfm.toml -j 7 -D
+results=build/flow/results/ihp-sg13g2/cfm/eco3 --out build/signoff/cfm-eco6
+--record``) judged the third ECO round (eco-6), built by commit
+``cf7162e``. It took 46 minutes, 44 of them in the DRC deck, rewrote
+``runs/signoff.csv`` and ended in::
+
+    SIGNOFF OPEN cfm (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup misses by -0.181 ns on 9 endpoints (-0.870 ns in all), hold is met
+by +0.034 ns, one SRAM output is 2.5 fF over its 64 fF limit and one net
+is over its antenna ratio (216.94 against 200); every other figure is in
+the record of the third to fifth ECO rounds. The project's clock check on
+eco-6 read 3.132 ns of insertion delay at the slow corner and 0.953 ns
+(slow) and 0.613 ns (fast) of skew; the pin match, scan shift, four-state
+simulation and TopMetal2 checks passed on it.
+
+Fourth ECO round
+----------------
+
+A whole run (``-D results=build/flow/results/ihp-sg13g2/cfm/eco4 --out
+build/signoff/cfm-eco7 --record``) judged the fourth ECO round (eco-7),
+built by commit ``0e5404b``. It took 48 minutes, rewrote
+``runs/signoff.csv`` and ended in::
+
+    SIGNOFF OPEN cfm (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-6
+     - eco-7
+   * - Worst setup, slow corner (ns)
+     - -0.181 (9 endpoints, -0.870 in all)
+     - -0.182 (9 endpoints, -1.282 in all)
+   * - Worst hold, fast corner (ns)
+     - +0.034
+     - +0.039
+   * - Slew and fan-out misses
+     - 0
+     - 0
+   * - Capacitance misses, slow corner
+     - 1 pin, SRAM output, 66.49 fF against 64 fF
+     - 1 pin, ``place16056/X``, 306.5 fF against 300 fF
+   * - Antenna nets
+     - 1 (ratio 216.94 against 200)
+     - 0
+   * - Clock slew at register clock pins, typical (ps)
+     - 91.0
+     - 94.3
+   * - Placed cells, cell area
+     - 68,289, 1.595 mm2
+     - 68,431, 1.597 mm2
+   * - Power on the workload (mW)
+     - 153.6 (70.8 in the clock network)
+     - 153.6 (70.8 in the clock network)
+   * - IR drop
+     - 0.096%
+     - 0.097%
+
+The project's clock check on eco-7 read 3.121 ns of insertion delay at the
+slow corner and 0.943 ns (slow) and 0.606 ns (fast) of skew; the pin
+match, scan shift, four-state simulation and TopMetal2 checks passed on
+it.
+
+Fifth ECO round
+---------------
+
+A whole run (``-D results=build/flow/results/ihp-sg13g2/cfm/eco5 --out
+build/signoff/cfm-eco8 --record``) judged the fifth ECO round (eco-8),
+built by commit ``d16000c``. It took 48 minutes, rewrote
+``runs/signoff.csv`` and ended in::
+
+    SIGNOFF OPEN cfm (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+- setup met at every corner and mode, worst +0.098 ns at the slow corner
+  (``u_writer.parity`` to the gate input of
+  ``u_xbar.g_role[0].u_gate_role.u_cell_split19``);
+- hold -0.0012 ns at the fast corner on one endpoint, in both modes, the
+  scan input of ``u_engine3.g_lane[1].u_sad.difference_q[105]``;
+- one pin over its capacitance limit at the slow corner, in both modes,
+  ``u_engine2.g_lane[3].u_sad.difference_q[120]$_DFF_PN0_/Q`` at 302.5 fF
+  against 300 fF; no slew, fan-out or antenna miss;
+- clock slew at the register clock pins 94.9 ps at the typical corner;
+- 68,565 placed cells, 1.598 mm2; 153.6 mW on the workload (70.8 mW in
+  the clock network); IR drop 0.096% (1.16 mV) on VSS.
+
+The project's clock check on eco-8 read 3.131 ns of insertion delay at the
+slow corner and 0.951 ns (slow) and 0.610 ns (fast) of skew; the pin
+match, scan shift, four-state simulation and TopMetal2 checks passed on
+it, and the model check found 19 earliest clock-to-output figures at the
+fast corner up to 3.31% off.
