@@ -4,7 +4,7 @@ Clock nets routed round the memory column
 An analysis of the layout of eco-5 (commit ``7ca27ae``), made to find why
 the own clock check reads 3.137 ns of insertion delay at the slow corner
 while the placement estimate of the same tree reads 2.386 ns. No flow run
-was made for it; the scripts were run by hand on the database and on
+was made for it; the scripts ran outside the flow, on the database and on
 sign-off's extraction, and are not part of the project.
 
 What was seen
@@ -70,8 +70,8 @@ alike. The global route's guides already hold these detours, so neither
 the detailed route nor an ECO round that routes every net again along its
 guides shortens them.
 
-A global route of cts-11's clock tree database, made again by hand with
-the flow's settings, gave the ten nets 20.1 mm of guides together; with
+A global route of cts-11's clock tree database, made again outside the
+flow with the flow's settings, gave the ten nets 20.1 mm of guides together; with
 the clock nets allowed on Metal2 to TopMetal1 instead of Metal4 to
 TopMetal1 it gave 19.7 mm, mostly on Metal2 and Metal3 now, and one guide
 on TopMetal1. The clock layers are therefore not the cause.

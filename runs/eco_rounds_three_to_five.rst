@@ -103,8 +103,9 @@ The round's view of the routed block read -1.176 ns where sign-off read
 -0.181 ns, although for eco-5 both had read -1.619 ns. Both read the same
 extraction and the same database; the round reads the flow's constraints
 and loads the slow and fast corners in one session, where sign-off reads
-the mode's constraints one corner at a time. The cause was not analysed
-in this pass; the worst endpoint after the round's repair was
+the mode's constraints one corner at a time. The main cause was found
+later, in the scan controls (see "The rounds' own view of setup" below);
+the worst endpoint after the round's repair was
 ``u_table0.read_data[6]``.
 ``repair_design`` inserted 38 buffers in 25 nets, the pass of sizing and
 pin swaps upsized 11 cells and reached +0.126 ns on the round's view, the
@@ -193,3 +194,44 @@ ns at the worst endpoint (see the sign-off runs). The hold miss and the
 capacitance miss are left open: a sixth round would repair them on
 eco-8's extraction, and its reroute of every net could move other
 endpoints by as much again.
+
+The rounds' own view of setup
+-----------------------------
+
+The fourth and fifth rounds read -1.176 ns and -0.385 ns of setup on the
+database before them, where sign-off had read -0.181 ns and -0.182 ns on
+the same database and extraction. Sessions of OpenROAD's timer outside
+the flow, on eco-6's database (the input of the fourth round) with
+sign-off's slow extraction of it, read:
+
+=============================================  ===============  ==========
+Constraints                                    Corners loaded   Worst setup
+=============================================  ===============  ==========
+the flow's written SDC, scan controls free     slow             -1.334 ns
+the flow's written SDC, scan controls free     slow and fast    -1.334 ns
+the functional mode's SDC, after the tree      slow             -0.352 ns
+=============================================  ===============  ==========
+
+Loading both corners changes nothing here. The flow writes its SDC with
+``CFM_TEST_FREE`` set, so it holds no case analysis on ``scan_en`` and
+``test_mode``, and the rounds time the scan enable to the clock gates'
+test inputs, and ``test_mode`` through the reset bypass, within one core
+period. Sign-off holds both at 0 in the functional mode and times the
+scan enable at 25 MHz in the shift mode. The worst clock_core path of the
+first session runs from ``scan_en`` through a fan-out tree with
+``fanout24033``, an ``sg13g2_dlygate4sd3_1`` (2.205 ns), to the test input
+of ``u_engine3.u_gate_stage1.u_cell_split15``. The rest of the gap, from
+-0.352 ns to sign-off's -0.181 ns, was not separated.
+
+On eco-8's database with sign-off's slow extraction, one session with
+the flow's written SDC read -0.01 ns, at the gate input of
+``u_xbar.g_role[0].u_gate_role.u_cell_split19``, against sign-off's
++0.098 ns: the scan enable paths had been repaired by then. A session that
+reads the functional SDC without setting ``::clock_tree_built`` first
+counts the port budgets from the clock port instead of the registers'
+mean clock arrival, and there the pass-through outputs read -1.078 ns.
+
+The rounds therefore spend repair on scan enable paths that no mode times
+at the core period, which is pessimistic only: no sign-off miss comes
+from it.
+
