@@ -27,6 +27,34 @@ def figures_of(lines):
     return None
 
 
+def sram_figures(table):
+    """Latest arrivals of the SRAM clock pins and of the other sinks, and the
+    SRAM clock pins' slew, from a session's table."""
+    srams, registers, slews = [], [], []
+    try:
+        with open(table) as stream:
+            header = stream.readline().rstrip("\n").split("\t")
+            if header != ["pin", "cell", "late_ns", "early_ns", "slew_ns"]:
+                fail(f"{table}: unexpected header {header}")
+            for line in stream:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 5:
+                    fail(f"{table}: cannot parse '{line.strip()}'")
+                if fields[2] == "none":
+                    continue
+                late, slew = float(fields[2]), float(fields[4])
+                if fields[1].startswith("RM_IHPSG13_"):
+                    srams.append(late)
+                    slews.append(slew)
+                else:
+                    registers.append(late)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {table}: {error}")
+    if not srams or not registers:
+        fail(f"{table}: no SRAM or no register sink with an arrival")
+    return min(srams), max(srams), min(registers), max(registers), max(slews)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Insertion delay and skew of clk_core")
     parser.add_argument("--odb", default=os.environ.get("CHECK_ODB", ""))
@@ -81,6 +109,7 @@ def main():
             figures = figures_of(lines)
             if status != 0 or figures is None:
                 fail(f"{mode} {corner} ended with status {status} without figures, see {log}")
+            figures["table"] = table
             results.append(figures)
 
     # judge every mode and corner
@@ -112,6 +141,14 @@ def main():
             misses.append(f"{where}: insertion delay {latest:.3f} ns over {MAX_INSERTION_NS} ns")
         if skew > MAX_SKEW_NS:
             misses.append(f"{where}: skew {skew:.3f} ns over {MAX_SKEW_NS} ns")
+    # where the SRAM clock pins sit in the registers' window, for the record;
+    # without a tree the check fails above, and there is nothing to place
+    for figures in results:
+        if figures["tree"] != "yes":
+            continue
+        first, last, earliest, latest, slew = sram_figures(figures["table"])
+        print(f"clock: {figures['mode']} {figures['corner']}: SRAM clock pins at {first:.3f} to {last:.3f} ns, "
+              f"other sinks at {earliest:.3f} to {latest:.3f} ns; SRAM clock slew up to {slew:.3f} ns")
     if not all(corner_spef.values()):
         print("clock: parasitics were estimated from placement where no SPEF was given")
     print(f"clock: sinks and their insertion delays in {arguments.output}/MODE_CORNER.tsv")

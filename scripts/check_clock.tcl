@@ -113,7 +113,7 @@ set port_pin [sta::get_port_pin [get_ports clk_core]]
 set port_late [get_property $port_pin arrival_max_rise]
 set port_early [get_property $port_pin arrival_min_rise]
 set table [open $::env(CHECK_TSV) w]
-puts $table "pin\tcell\tlate_ns\tearly_ns"
+puts $table "pin\tcell\tlate_ns\tearly_ns\tslew_ns"
 set sram_sinks 0
 set unreached 0
 set latest -1e30
@@ -125,12 +125,13 @@ foreach pin $sinks {
   set early [get_property $pin arrival_min_rise]
   if { ![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 } {
     incr unreached
-    puts $table "$name\t$cell\tnone\tnone"
+    puts $table "$name\t$cell\tnone\tnone\tnone"
     continue
   }
   set late [expr { $late - $port_late }]
   set early [expr { $early - $port_early }]
-  puts $table [format "%s\t%s\t%.4f\t%.4f" $name $cell $late $early]
+  set slew [get_property $pin slew_max]
+  puts $table [format "%s\t%s\t%.4f\t%.4f\t%.4f" $name $cell $late $early $slew]
   if { [string match RM_IHPSG13_* $cell] } {
     incr sram_sinks
   }
