@@ -30,8 +30,12 @@ eco4_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco3/6_final.odb $(FLOW_SETTI
 	flow/scripts/global_route.tcl flow/eco4.mk
 eco5_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
 	flow/scripts/global_route.tcl flow/eco5.mk
+eco6_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco5/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
+	flow/scripts/global_route.tcl flow/eco6.mk
+# the round whose database sign-off, the views and the picture take
+LAST_ECO = eco6
 
-.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 eco5 check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 eco5 eco6 check-floorplan clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -44,6 +48,7 @@ eco2: $(STAMPS)/eco2.done
 eco3: $(STAMPS)/eco3.done
 eco4: $(STAMPS)/eco4.done
 eco5: $(STAMPS)/eco5.done
+eco6: $(STAMPS)/eco6.done
 
 # A stage reruns when the content of its inputs changes: each hash file is
 # rewritten only when the hash differs, and the stage depends on its date.
@@ -124,7 +129,7 @@ $(STAMPS)/eco2.done: $(STAMPS)/eco2.hash
 # Each later round repairs the round before against sign-off's extraction
 # of it, in a flow variant of its own. Its settings are in a file of their
 # own, flow/ROUND.mk, an input of the round. Sign-off, the views and the
-# picture take the fifth round's database.
+# picture take the database of the round named by LAST_ECO.
 define eco_round
 include flow/$(1).mk
 
@@ -144,6 +149,7 @@ eco_from = CFM_ECO_SOURCE=$(abspath $(FLOW_BUILD))/results/ihp-sg13g2/cfm/$(1)/6
 $(eval $(call eco_round,eco3,eco2))
 $(eval $(call eco_round,eco4,eco3))
 $(eval $(call eco_round,eco5,eco4))
+$(eval $(call eco_round,eco6,eco5))
 
 check-floorplan: place
 	CFM_BUILD=$(FLOW_BUILD) openroad -no_init -exit scripts/check_floorplan.tcl
@@ -160,9 +166,9 @@ include tb/bench.mk
 PICTURE ?= doc/images/cfm_final.png
 
 .PHONY: picture
-picture: eco5
+picture: $(LAST_ECO)
 	@mkdir -p $(dir $(PICTURE))
-	openroad -python -no_splash -exit scripts/layout_picture.py $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco5/6_final.odb $(PICTURE)
+	openroad -python -no_splash -exit scripts/layout_picture.py $(FLOW_BUILD)/results/ihp-sg13g2/cfm/$(LAST_ECO)/6_final.odb $(PICTURE)
 
 # continuous integration
 # The function checks and the flow run side by side, on separate cores.
@@ -211,10 +217,10 @@ check-rejects: place views
 # It rebuilds the layout through both ECO rounds, runs every check of the
 # sign-off command on the last round's database, then the project's own
 # checks.
-ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco5
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/$(LAST_ECO)
 
 .PHONY: signoff
-signoff: eco5
+signoff: $(LAST_ECO)
 	$(SIGNOFF) -j 8 -D results=$(ECO_RESULTS) --out build/signoff/cfm ; \
 	status=$$? ; \
 	$(MAKE) -k check-pins check-scan check-xsim check-clock check-outline check-tm2 check-model \

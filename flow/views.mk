@@ -7,7 +7,7 @@ RUN_CHECK ?= python3 scripts/run_check.py
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= $(FLOW_BUILD)/views
 VIEWS_STAMPS = $(VIEWS_WORK)/stamps
-VIEWS_ECO = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco5
+VIEWS_ECO = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/$(LAST_ECO)
 VIEWS_ODB ?= $(VIEWS_ECO)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_THREADS ?= 4
@@ -52,7 +52,7 @@ VIEWS_LAYOUT = $(VIEWS_DIR)/cfm.lef $(VIEWS_DIR)/cfm.v $(VIEWS_DIR)/cfm_power.v
 views: $(VIEWS_DIR)/cfm.gds $(VIEWS_LAYOUT) $(VIEWS_SDCS) $(VIEWS_SPEFS) $(VIEWS_LIBS)
 
 # The ECO stage builds the default database.
-$(VIEWS_ECO)/6_final.odb $(VIEWS_ECO)/6_final.gds: $(STAMPS)/eco5.done ;
+$(VIEWS_ECO)/6_final.odb $(VIEWS_ECO)/6_final.gds: $(STAMPS)/$(LAST_ECO).done ;
 
 # content stamps
 # Like the flow's stages, a view is rebuilt when the content of its inputs or
