@@ -95,3 +95,29 @@ built again.
   instance by reserving TopMetal1 tracks over the SRAMs for the clock.
 - Balance the tree on a global-route estimate of the clock nets rather
   than on the placement estimate.
+
+What an ECO on the routed tree could reach
+------------------------------------------
+
+A later reading of eco-8's database (the fifth ECO round) with sign-off's
+slow extraction, outside the flow, weighed two repairs that keep the
+tree. With that extraction the latest ``clk_core`` sink reads 3.255 ns
+(the own check, on the flow's extraction, 3.131 ns), and 517 sinks are
+over 2.7 ns.
+
+- The tree builder added 561 delay buffers to balance the tree on its
+  estimate, some in chains of three. Taking every delay buffer off the
+  path of a late sink, and counting its delay (0.10 to 0.20 ns each) as
+  saved, would bring 243 of the 517 under 2.7 ns; 274 stay over, and the
+  latest stays at 2.961 ns.
+- The latest sinks lie behind ``clknet_6_10_0_clk_core``: its wire takes
+  0.32 ns, and its slew of 0.62 ns makes the leaf buffer behind it take
+  0.30 ns, then the unsplit gate ``u_engine3.u_gate_stage1.u_cell`` and
+  the two levels of its own tree take 0.53 ns. A repeater at the route's
+  turn round the column would save an estimated 0.2 to 0.25 ns there,
+  which leaves the latest sink near 2.7 ns on sign-off's extraction.
+
+Neither was tried: together they would bring the insertion delay near the
+limit at best, and every change to the tree moves setup and hold on the
+registers behind it, which the data repair of a further round would have
+to follow.
