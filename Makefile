@@ -32,10 +32,12 @@ eco5_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4/6_final.odb $(FLOW_SETTI
 	flow/scripts/global_route.tcl flow/eco5.mk
 eco6_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco5/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
 	flow/scripts/global_route.tcl flow/eco6.mk
+eco7_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco6/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
+	flow/scripts/global_route.tcl flow/eco7.mk
 # the round whose database sign-off, the views and the picture take
-LAST_ECO = eco6
+LAST_ECO = eco7
 
-.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 eco5 eco6 check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 eco5 eco6 eco7 check-floorplan clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -49,6 +51,7 @@ eco3: $(STAMPS)/eco3.done
 eco4: $(STAMPS)/eco4.done
 eco5: $(STAMPS)/eco5.done
 eco6: $(STAMPS)/eco6.done
+eco7: $(STAMPS)/eco7.done
 
 # A stage reruns when the content of its inputs changes: each hash file is
 # rewritten only when the hash differs, and the stage depends on its date.
@@ -150,6 +153,7 @@ $(eval $(call eco_round,eco3,eco2))
 $(eval $(call eco_round,eco4,eco3))
 $(eval $(call eco_round,eco5,eco4))
 $(eval $(call eco_round,eco6,eco5))
+$(eval $(call eco_round,eco7,eco6))
 
 check-floorplan: place
 	CFM_BUILD=$(FLOW_BUILD) openroad -no_init -exit scripts/check_floorplan.tcl

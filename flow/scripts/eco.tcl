@@ -94,6 +94,72 @@ proc limit_violations { } {
   if { [env_var_exists_and_non_empty CFM_ECO_CAP_MARGIN] } {
     set found [concat $found [margin_violations [dict create {*}[join [lmap v $found { list [lindex $v 1] 1 }]]]]]
   }
+  if { [env_var_exists_and_non_empty CFM_ECO_SLEW_MARGIN] } {
+    set found [concat $found [macro_slew_violations [dict create {*}[join [lmap v $found { list [lindex $v 1] 1 }]]]]]
+  }
+  return $found
+}
+
+# slew limits of the SRAMs' inputs
+# The SRAMs' inputs allow 0.5952 ns of slew at the slow corner, where the
+# kit's cells allow 2.5 ns. After the sixth round (run eco-9), which routed
+# every net again, sign-off found both A_REN pins of one store over that
+# limit by 12 ps, on a net that the round had left under it. The lowest
+# limit that a macro's Liberty gives any pin (its default aside) is read
+# from each macro file in LIB_FILES.
+proc macro_slew_limits { } {
+  global macro_slew_limits
+  if { [info exists macro_slew_limits] } {
+    return $macro_slew_limits
+  }
+  set macro_slew_limits [dict create]
+  foreach file $::env(LIB_FILES) {
+    if { [string match *sg13g2_stdcell_* [file tail $file]] } {
+      continue
+    }
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if { ![regexp {\mcell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell] } {
+      utl::error FLW 933 "No cell in $file"
+    }
+    set limits [regexp -all -inline {[^_]max_transition\s*:\s*"?([0-9.]+)} $text]
+    if { [llength $limits] == 0 } {
+      utl::error FLW 934 "No pin slew limit in $file"
+    }
+    dict set macro_slew_limits $cell [tcl::mathfunc::min {*}[lmap {match limit} $limits { set limit }]]
+  }
+  return $macro_slew_limits
+}
+
+# macro inputs within the margin of their slew limit
+# With CFM_ECO_SLEW_MARGIN set to a fraction, an SRAM input whose slew
+# exceeds that fraction of its limit counts as a violation, and its driver
+# is sized like a driver over its limit.
+proc macro_slew_violations { known } {
+  set margin $::env(CFM_ECO_SLEW_MARGIN)
+  set limits [macro_slew_limits]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $limits $master] } {
+      continue
+    }
+    set limit [expr { $margin * [dict get $limits $master] }]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK" } {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if { [dict exists $known $name] } {
+        continue
+      }
+      set slew [get_property [get_pins $name] slew_max]
+      if { $slew > $limit } {
+        lappend found [list slew $name $limit $slew]
+      }
+    }
+  }
   return $found
 }
 
