@@ -218,7 +218,7 @@ check-rejects: place views
 		--views $(VIEWS_DIR) --views-odb $(VIEWS_ODB)
 
 # whole sign-off
-# It rebuilds the layout through both ECO rounds, runs every check of the
+# It rebuilds the layout through the last ECO round, runs every check of the
 # sign-off command on the last round's database, then the project's own
 # checks.
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/$(LAST_ECO)

@@ -96,8 +96,10 @@ by their ``+test`` plusarg.
      - One delay cell per SRAM input is budgeted in the store channels, and
        the SRAM clock slew is held near 0.2 ns.
      - Hold in the whole sign-off runs on the ECO rounds' layouts: every
-       SRAM input meets it at every corner and mode (eco-7 and eco-8; in
-       eco-8 one scan input of a register misses by 1.2 ps)
+       SRAM input meets it at every corner and mode (eco-7 to eco-10), and
+       on eco-10 every endpoint meets it (worst +0.051 ns). The SRAM clock
+       slew is at most 0.050 ns at the slow corner on eco-10, sharper than
+       planned (``make check-clock``)
    * - 10
      - The outline was taken from the Q = 4 netlist, but Q may rise to 5 or
        6 later, which puts the start utilization at about 56 or 59%. The

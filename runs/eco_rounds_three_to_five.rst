@@ -193,7 +193,8 @@ The whole sign-off run on eco-8 read the same, with setup met by +0.098
 ns at the worst endpoint (see the sign-off runs). The hold miss and the
 capacitance miss are left open: a sixth round would repair them on
 eco-8's extraction, and its reroute of every net could move other
-endpoints by as much again.
+endpoints by as much again. That is what the sixth round found; the
+seventh closed sign-off (see "Sixth and seventh ECO rounds").
 
 The rounds' own view of setup
 -----------------------------

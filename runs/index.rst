@@ -362,3 +362,21 @@ is kept beside this table.
      - 0
      - 1.598
      - Third to fifth ECO rounds, Sign-off runs
+   * - eco-9
+     - sixth ECO round on eco-8, as eco-8 with a 0.08 ns hold margin and an 85% capacitance margin; every net routed again; fill, GDS, whole sign-off
+     - +0.26 (flow); -0.027 (sign-off, 1 endpoint)
+     - 0 (flow); -0.027 (sign-off)
+     - +0.026 (sign-off)
+     - 0
+     - 0
+     - 1.600
+     - Sixth and seventh ECO rounds, Sign-off runs
+   * - eco-10
+     - seventh ECO round on eco-9, as eco-9 with a 0.3 ns setup margin and a 90% slew margin on the SRAM inputs; every net routed again; fill, GDS, whole sign-off
+     - +0.34 (flow); +0.285 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 1.601
+     - Sixth and seventh ECO rounds, Sign-off runs

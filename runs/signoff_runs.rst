@@ -304,3 +304,63 @@ slow corner and 0.951 ns (slow) and 0.610 ns (fast) of skew; the pin
 match, scan shift, four-state simulation and TopMetal2 checks passed on
 it, and the model check found 19 earliest clock-to-output figures at the
 fast corner up to 3.31% off.
+
+Sixth ECO round
+---------------
+
+A whole run (``signoff run signoff/cfm.toml -j 7 -D
+results=build/flow/results/ihp-sg13g2/cfm/eco6 --out
+build/signoff/cfm-eco9``) judged the sixth ECO round (eco-9), built by
+commit ``587bc0a``. It took 40 minutes on 7 cores, compared its figures
+with the record of eco-8 (record passed) and ended in::
+
+    SIGNOFF OPEN cfm (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+- hold met at every corner and mode, worst +0.026 ns; no pin over its
+  capacitance limit;
+- setup -0.027 ns at the slow corner on one endpoint,
+  ``u_engine3.g_lane[0].u_sad.difference_q[42]``, in the functional mode;
+- both ``A_REN`` pins of store 2's SRAMs over their slew limit at the slow
+  corner (0.6076 and 0.6072 ns against 0.5952 ns), in both modes;
+- 153.56 mW on the workload.
+
+Its pending rows still described eco-8's misses, which the run reported
+beside the new ones.
+
+Seventh ECO round
+-----------------
+
+A whole run (``taskset -c 0-9 signoff run signoff/cfm.toml -j 10 -D
+results=build/flow/results/ihp-sg13g2/cfm/eco7 --out
+build/signoff/cfm-eco10 --record``) judged the seventh ECO round
+(eco-10), built by commit ``610202f``, with the pending rows for slack and
+electrical removed (commit ``c63e663``). It took 51 minutes on 10 cores,
+rewrote ``runs/signoff.csv`` and ended in::
+
+    SIGNOFF PASS cfm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+- setup +0.285 ns at the slow corner, from ``u_table0.u_sram.u_macro``'s
+  output to ``u_table0.read_data[6]``; output setup +1.561 ns; the shift
+  mode +13.346 ns;
+- hold +0.051 ns at the fast corner, in both modes, from
+  ``feat_data[100]`` to ``u_writer.captured_data[100]``; output hold
+  +0.092 ns;
+- no pin over its slew or capacitance limit; the closest are
+  ``u_table2.u_sram.u_macro/A_DIN[5]`` at 0.563 ns against 0.5952 ns and
+  ``u_table1.u_sram.u_macro/A_DOUT[4]`` at 63.48 fF against 64 fF, both at
+  the slow corner;
+- clock slew at the register clock pins 93.4 ps at the typical corner;
+- DRC: the kit's deck (862 rules) passed, with the SRAMs as black boxes
+  and density not checked; LVS clean with the SRAMs as black boxes;
+- 68,832 placed cells, 1.601 mm2; 153.5 mW on the workload (70.8 mW in
+  the clock network); IR drop 0.096% (1.15 mV) on VSS and 0.083%
+  (0.99 mV) on VDD.
+
+The project's own checks on eco-10: the pin match, the scan shift through
+all eight chains, the four-state simulation, the TopMetal2 check and the
+outline check pass. The clock check reads 3.140 ns of insertion delay at
+the slow corner and 0.963 ns (slow) and 0.623 ns (fast) of skew; the SRAM
+clock pins arrive at 2.286 to 2.453 ns, at the early end of the other
+sinks' 2.177 to 3.140 ns, with at most 0.050 ns of slew. The model check
+finds 20 earliest clock-to-output figures at the fast corner up to 3.28%
+off.

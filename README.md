@@ -10,43 +10,44 @@ chip's 144-bit frame-buffer write bus through one register.
 
 <img src="doc/images/cfm_final.png" width="240" alt="Final layout">
 
-*Layout after the fifth ECO round, run `eco-8` (`make picture`, drawn by `scripts/layout_picture.py`):
+*Layout after the seventh ECO round, run `eco-10` (`make picture`, drawn by `scripts/layout_picture.py`):
 SRAM column over the full height on the west, engines 0 to 3 in red, orange, yellow and green,
 stores' registers in cyan, crossbar in blue, writer in teal, tracker in
 pink, pass-through flops in white.*
 
-The block is **not signed off**. The RTL is frozen, and the layout is
-routed clean: the whole sign-off (`signoff run signoff/cfm.toml`, both
-modes, slow, typical and fast corners) on the fifth ECO round's GDS
-passes routing, DRC, LVS, antenna, clocks (clock slew at the registers
-94.9 ps against 150 ps) and 22 other checks, meets setup at every corner,
-and ends in SIGNOFF OPEN. Two misses stay open in sign-off, each listed
-in `signoff/pending` with its figure: hold by 1.2 ps on one scan input at
-the fast corner (`slack`), and one register output 2.5 fF over its
-capacitance limit (`electrical`). The clock insertion delay and skew and
-the fast model's earliest clock-to-output miss in the project's own
-checks. The figures below come from the layout built by commit `d16000c`
-(runs `cts-11`, `grt-19`, `route-6` and `eco-4` to `eco-8` in `runs/`),
-judged by that sign-off run and by the project's own checks.
+The whole sign-off passes: `signoff run signoff/cfm.toml`, in both modes
+at the slow, typical and fast corners, on the seventh ECO round's GDS
+(run `eco-10`), ends in **SIGNOFF PASS**, with 29 checks passing, among
+them routing, DRC, LVS, antenna, slack (setup +0.285 ns, hold +0.051 ns),
+electrical and clocks (clock slew at the registers 93.4 ps against
+150 ps). The RTL is frozen. Two of the project's own checks still miss,
+each listed in `signoff/pending` with its figure: the clock insertion
+delay and skew, and the fast model's earliest clock-to-output. The
+hand-off views are therefore for trial integration until those close.
+The figures below come from the layout built by commit `610202f` (runs
+`cts-11`, `grt-19`, `route-6` and `eco-4` to `eco-10` in `runs/`), judged
+by that sign-off run (commit `c63e663`, whose only changes from `610202f`
+are the pending list and documents) and by the project's own checks.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.47 ns | met, worst setup slack +0.098 ns, extracted, 5% OCV, 0.25 ns uncertainty | sign-off on eco-8 |
-| Hold, every corner and mode | no negative slack | -0.0012 ns on one scan input at the fast corner, in both modes (missed); every other endpoint met | sign-off on eco-8 |
+| Core clock, slow corner | 8.47 ns | met, worst setup slack +0.285 ns, extracted, 5% OCV, 0.25 ns uncertainty | sign-off on eco-10 |
+| Hold, every corner and mode | no negative slack | met, worst +0.051 ns at the fast corner, in both modes | sign-off on eco-10 |
 | Track latency, 512 features per image, Q = 4 | 10,000 cycles | 8,069 cycles | bench `test=workload` |
 | Pass-through latency | exactly one cycle | one cycle in every cycle of every bench run, through both resets | bench, all runs |
-| Cells | about 32,000 | 45,447 logic cells after synthesis; 68,565 placed cells with buffers, clock tree, 1,676 cloned clock gates, diodes and taps, 1.598 mm2 | sign-off on eco-8 |
+| Cells | about 32,000 | 45,447 logic cells after synthesis; 68,832 placed cells with buffers, clock tree, 1,676 cloned clock gates, diodes and taps, 1.601 mm2 | sign-off on eco-10 |
 | Utilization at start | 53% | 52.97% at the floorplan | place-9 |
 | Outline, frozen | 1.5 times as tall as wide | die 1,717.44 x 2,570.40 um (1.4966), core 1,707.84 x 2,562.84 um (1.5006) | `make check-outline` |
-| Core clock insertion delay | 2.7 ns | 3.131 ns at the slow corner (missed), 1.633 ns at the fast corner | `make check-clock` on eco-8 |
-| Core clock skew | 0.6 ns | 0.951 ns slow, 0.610 ns fast (missed) | `make check-clock` on eco-8 |
-| Static IR drop | 3% per rail | 0.096% (1.16 mV) on VSS and 0.094% (1.12 mV) on VDD at 153.6 mW on the workload, with every TopMetal1 supply pin taken as ideal | sign-off on eco-8 |
-| Layers | Metal1 to TopMetal1 | no TopMetal2 shape in the GDS | `make check-tm2` on eco-8 |
-| Pin match, east to west | same offsets and layers | 144 pairs equal | `make check-pins` on eco-8 |
-| Liberty models | within 3% of the block's own timing | every figure at the slow and typical corners within 3%; at the fast corner 19 earliest clock-to-output figures are up to 3.31% off (missed) | `make check-model` on eco-8 |
-| DRC and LVS | clean | clean, with the SRAMs as the kit's black boxes | sign-off on eco-8 |
+| Core clock insertion delay | 2.7 ns | 3.140 ns at the slow corner (missed), 1.644 ns at the fast corner | `make check-clock` on eco-10 |
+| Core clock skew | 0.6 ns | 0.963 ns slow, 0.623 ns fast (missed) | `make check-clock` on eco-10 |
+| SRAM clock pins | at the early end of the skew window, slew held near 0.2 ns | 2.286 to 2.453 ns against 2.177 to 3.140 ns for the other sinks at the slow corner; slew at most 0.050 ns, sharper than the plan's figure | `make check-clock` on eco-10 |
+| Static IR drop | 3% per rail | 0.096% (1.15 mV) on VSS and 0.083% (0.99 mV) on VDD at 153.5 mW on the workload, with every TopMetal1 supply pin taken as ideal | sign-off on eco-10 |
+| Layers | Metal1 to TopMetal1 | no TopMetal2 shape in the GDS | `make check-tm2` on eco-10 |
+| Pin match, east to west | same offsets and layers | 144 pairs equal | `make check-pins` on eco-10 |
+| Liberty models | within 3% of the block's own timing | every figure at the slow and typical corners within 3%; at the fast corner 20 earliest clock-to-output figures are up to 3.28% off (missed) | `make check-model` on eco-10 |
+| DRC and LVS | clean | clean, with the SRAMs as the kit's black boxes; sign-off does not check density | sign-off on eco-10 |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off |
 
@@ -79,12 +80,12 @@ placed database.
 | `make bench` | builds the bench with Verilator and runs its seven runs |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stages through placement, into `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco` to `make eco5` | clock tree, global route, detailed route with fill and GDS, and the ECO rounds on the routed database (settings of the third to fifth in `flow/eco3.mk` to `flow/eco5.mk`) |
+| `make cts`, `make grt`, `make route`, `make eco` to `make eco7` | clock tree, global route, detailed route with fill and GDS, and the ECO rounds on the routed database (settings of the third to seventh in `flow/eco3.mk` to `flow/eco7.mk`) |
 | `make check-floorplan` | floorplan, pin and scan checks on the placed database |
 | `make check-pins`, `check-scan`, `check-xsim`, `check-clock`, `check-outline`, `check-tm2`, `check-model` | the project's own checks beside sign-off |
 | `make check-rejects` | shows each own check failing on a bad input |
 | `make views`, `make check-model` | hand-off views in `build/views`, and each Liberty model against the block's own timing |
-| `make signoff` | rebuilds through the fifth ECO round, then runs the whole sign-off and the own checks |
+| `make signoff` | rebuilds through the seventh ECO round, then runs the whole sign-off and the own checks |
 | `make picture` | the layout picture above |
 
 ## Documents
@@ -114,63 +115,59 @@ Closed:
   all stay within the kit's fanout limit of 8 and whose register clock pins
   see at most 90.6 ps of slew at the typical corner, global route without
   overflow, a detailed route that converges to no violation, fill, GDS, and
-  five ECO rounds on the routed database that size drivers on their
+  seven ECO rounds on the routed database that size drivers on their
   extracted load and repair antennas after their route, the second to
-  fifth on sign-off's own extraction of the round before and with every
-  net routed again; the third to fifth add buffers of at least
-  `sg13g2_buf_4`, treat a load over 90% of a cell's limit as a miss and
-  repair setup first by sizing alone, the fourth and fifth leave the delay
-  cells to hold repair, and the fifth counts fan-out without the antenna
-  diodes, so that it adds no buffer but hold buffers
-  (`runs/clock_gate_split.rst`, `runs/eco_extracted_load.rst`,
-  `runs/eco_rounds_three_to_five.rst`)
-- A whole sign-off run on the fifth ECO round's GDS (run `eco-8`), in
-  both modes at the slow, typical and fast corners. It ends in SIGNOFF
-  OPEN, with these 27 checks passing: lock, design, bench, coverage,
-  mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-  macros, grid, routing, antenna, drc, lvs, clocks, power, ir, corners,
-  parasitics, sdc, constrained, exceptions and goals. The run wrote
+  seventh on sign-off's own extraction of the round before and with every
+  net routed again; the third to seventh add buffers of at least
+  `sg13g2_buf_4`, treat a load over 90% of a cell's limit (85% from the
+  sixth) as a miss and repair setup first by sizing alone, the fourth to
+  seventh leave the delay cells to hold repair, the fifth to seventh count
+  fan-out without the antenna diodes, so that they add no buffer but hold
+  buffers, the sixth and seventh repair hold to 0.08 ns, and the seventh
+  repairs setup to 0.3 ns and holds each SRAM input's slew to 90% of its
+  limit (`runs/clock_gate_split.rst`, `runs/eco_extracted_load.rst`,
+  `runs/eco_rounds_three_to_five.rst`, `runs/eco_rounds_six_seven.rst`)
+- A whole sign-off run on the seventh ECO round's GDS (run `eco-10`), in
+  both modes at the slow, typical and fast corners: SIGNOFF PASS, with
+  these 29 checks passing: lock, design, bench, coverage, mutants,
+  gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+  grid, routing, antenna, drc, lvs, slack, electrical, clocks, power, ir,
+  corners, parasitics, sdc, constrained, exceptions and goals; frozen,
+  rebuilt, levels, faults and record do not apply to this run. It wrote
   `runs/signoff.csv` (`--record`), so its record check had nothing to
-  compare. Whole runs on the first to fourth rounds (eco-4 to eco-7)
-  ended OPEN too, each with setup open, eco-4 with hold and eco-6 with one
-  antenna net open as well (`runs/signoff_runs.rst`).
+  compare. Whole runs on the earlier rounds (eco-4 to eco-9) ended OPEN,
+  the last two on misses of a few picoseconds or femtofarads that each
+  next round repaired with a wider margin (`runs/signoff_runs.rst`).
 - The project's own checks, each seen to fail on the bad input that
-  `make check-rejects` builds (run on commit `a28c637`; the checks have not
-  changed since). On eco-8's database the pin match, the scan shift through
-  all eight chains, the four-state simulation and the TopMetal2 check pass;
-  the outline check passed on the floorplan that eco-8 shares (commit
-  `a28c637`). The SDC sets no clock slew limit,
-  so no clock slew check of the project's own is needed.
+  `make check-rejects` builds (run on commit `34e97b3` against eco-8's
+  views; the checks have not changed since). On eco-10's database the pin
+  match, the scan shift through all eight chains, the four-state
+  simulation, the TopMetal2 check and the outline check on the floorplan
+  pass. The SDC sets no clock slew limit, so no clock slew check of the
+  project's own is needed.
 - TopMetal2 belongs to the chip, so `make check-tm2` requires that the
   block's GDS holds no TopMetal2 shape. The kit's TopMetal2 spacing rule for
   wide parallel lines then has nothing of the block's to judge.
 - Hand-off views (`make views`): GDS, LEF abstract, netlists, SDC of both
   modes, and SPEF and Liberty at the slow, typical and fast corners, each
-  model written in a session of its own. The block is not signed off, so
-  they are for trial integration only.
+  model written in a session of its own, from eco-10.
 
-Open (each with its figure in `signoff/pending`):
+Open (the first two with their figures in `signoff/pending`):
 
-- Hold at the fast corner: one endpoint, the scan input of
-  `u_engine3.g_lane[1].u_sad.difference_q[105]`, misses by 1.2 ps in both
-  modes. The fifth ECO round had repaired hold to +0.05 ns on its own view
-  before it routed every net again. Setup is met at every corner: the
-  third to fifth rounds took it from -1.619 ns (eco-5) to -0.181 ns
-  (eco-6), -0.182 ns (eco-7) and a pass (eco-8), once the rounds stopped
-  adding buffers whose new nets they could not see
-  (`runs/eco_rounds_three_to_five.rst`).
-- Capacitance at the slow corner: one pin,
-  `u_engine2.g_lane[3].u_sad.difference_q[120]$_DFF_PN0_/Q`, 302.5 fF
-  against 300 fF, in both modes. No slew or fan-out miss is left.
-- Clock insertion delay (3.131 ns at the slow corner against 2.7 ns) and
-  skew (0.951 ns slow, 0.610 ns fast, against 0.6 ns), on eco-8. On eco-5
-  (3.137 ns), the placement estimate of the same tree read 2.386 ns and
-  0.350 ns: ten tree nets that join pins in two channels of the memory
-  column are routed 1.0 to 1.7 mm round it, and 220 of the 312 late registers lie behind one of them
-  (`runs/clock_detours.rst`). The fix needs the tree built again.
-- The Liberty models hold one clock-to-output value per arc, so 19
-  earliest clock-to-output figures (APB read data and pready, scan_out[6])
-  are up to 3.31% off at the fast corner (eco-8).
+- Clock insertion delay (3.140 ns at the slow corner against 2.7 ns) and
+  skew (0.963 ns slow, 0.623 ns fast, against 0.6 ns), on eco-10, in the
+  project's own clock check. On eco-5 (3.137 ns), the placement estimate
+  of the same tree read 2.386 ns and 0.350 ns: ten tree nets that join
+  pins in two channels of the memory column are routed 1.0 to 1.7 mm
+  round it, and 220 of the 312 late registers lie behind one of them
+  (`runs/clock_detours.rst`). Bypassing delay buffers and repeating those
+  nets on the routed tree was weighed and would at best bring the delay
+  near the limit; the fix needs the tree built again, with every ECO
+  round after it.
+- The Liberty models hold one clock-to-output value per arc: the
+  installed `write_timing_model` writes the latest only, so 20 earliest
+  clock-to-output figures (APB read data, pready and pslverr, scan_out[1]
+  and scan_out[6]) are up to 3.28% below it at the fast corner (eco-10).
 - The IR drop is measured with ideal supplies on every TopMetal1 pin, and
   the grid has no horizontal Metal5 straps over the logic area.
 - The die is 1.4966 times as tall as wide and the core 1.5006, both within
