@@ -115,14 +115,27 @@ $(VIEWS_SPEFS): $(VIEWS_DIR)/cfm_%.spef: $(VIEWS_STAMPS)/spef_%.hash
 	mv $@.partial $@
 
 # timing models, one session a corner
+# A Liberty arc holds one clock-to-output value, and write_timing_model
+# writes the latest. At the fast corner, where hold is judged, the earliest
+# counts as well: on eco-10 the two differed by up to 3.3% on the APB
+# outputs and two scan outputs, the spread of the clock's early and late
+# arrivals. There the clocked output arcs are moved to the middle of the
+# two, so that both lie within half the spread. The slow and typical
+# models keep the latest, which setup needs.
+VIEWS_CENTRED = fast
+views_shifts = $(if $(filter $(1),$(VIEWS_CENTRED)),$(VIEWS_WORK)/shifts_$(1).tsv)
+
 $(VIEWS_CORNERS:%=$(VIEWS_STAMPS)/model_%.hash): $(VIEWS_STAMPS)/model_%.hash: $(VIEWS_DIR)/cfm_%.spef $(VIEWS_WORK)/cfm_model.sdc FORCE
-	$(call views_hash,$(VIEWS_ODB) $(VIEWS_DIR)/cfm_$*.spef $(VIEWS_WORK)/cfm_model.sdc flow/scripts/views_model.tcl $(VIEWS_LIBERTY_$*))
+	$(call views_hash,$(VIEWS_ODB) $(VIEWS_DIR)/cfm_$*.spef $(VIEWS_WORK)/cfm_model.sdc flow/scripts/views_model.tcl \
+		flow/scripts/views_centre.py $(VIEWS_LIBERTY_$*),centred=$(filter $*,$(VIEWS_CENTRED)))
 
 $(VIEWS_LIBS): $(VIEWS_DIR)/cfm_%.lib: $(VIEWS_STAMPS)/model_%.hash
 	@mkdir -p $(@D) $(VIEWS_WORK)/logs
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBERTY="$(VIEWS_LIBERTY_$*)" \
 		VIEWS_SDC=$(VIEWS_WORK)/cfm_model.sdc VIEWS_SPEF=$(VIEWS_DIR)/cfm_$*.spef VIEWS_LIBERTY_OUT=$@.partial \
+		VIEWS_SHIFTS=$(call views_shifts,$*) \
 		$(OPENROAD_VIEWS) -log $(VIEWS_WORK)/logs/model_$*.log flow/scripts/views_model.tcl
+	$(if $(call views_shifts,$*),python3 flow/scripts/views_centre.py $@.partial $(call views_shifts,$*))
 	mv $@.partial $@
 
 # model check

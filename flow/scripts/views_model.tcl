@@ -51,3 +51,31 @@ regsub -line {^\s*nom_voltage\s*:.*$} $model "&\n$supplies" model
 set stream [open $::env(VIEWS_LIBERTY_OUT) w]
 puts -nonewline $stream $model
 close $stream
+
+# early and late clock-to-output of each clocked output
+# A Liberty arc holds one clock-to-output value, and write_timing_model
+# writes the latest. Where VIEWS_SHIFTS names a file, half the spread
+# between the latest and the earliest figure of each output and edge is
+# written to it, timed as the model check times the block: without
+# derates and uncertainty. views_centre.py then moves the arcs by it.
+if { [info exists ::env(VIEWS_SHIFTS)] && $::env(VIEWS_SHIFTS) ne "" } {
+  unset_timing_derate
+  set_clock_uncertainty 0 [all_clocks]
+  set stream [open $::env(VIEWS_SHIFTS) w]
+  puts $stream "port\tedge\tlate_ns\tearly_ns"
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    if { ![llength [get_property $pin clock_domains]] } {
+      continue
+    }
+    foreach edge {rise fall} {
+      set late [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      if { ![string is double -strict $late] || ![string is double -strict $early] } {
+        error "no arrival at [get_full_name $port] ($edge)"
+      }
+      puts $stream [format "%s\t%s\t%.5f\t%.5f" [get_full_name $port] $edge $late $early]
+    }
+  }
+  close $stream
+}
