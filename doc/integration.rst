@@ -88,13 +88,19 @@ corner.
      - parasitics, extracted with the platform's rules and scaled to the
        corner
    * - ``cfm_slow.lib``, ``cfm_typ.lib``, ``cfm_fast.lib``
-     - timing models, each written with only its corner loaded
+     - timing models, each written with only its corner loaded; the fast
+       model's clocked outputs centred between earliest and latest
 
 The SRAMs' fast Liberty is characterised at -55 C, and the fast model
-rests on it. A model holds one clock-to-output value per arc, the latest,
-so at the fast corner the earliest clock-to-output of the APB and track
-outputs is up to 8% earlier than the model says. Allow for it in hold
-checks at the top. The SDC files source the sign-off command's helper to
-count the port budgets from the mean clock arrival. The current views come
-from a layout whose detailed route is not finished, so they serve trial
-integration only.
+rests on it. A model holds one clock-to-output value per arc, and the
+block's earliest and latest clock-to-output differ by the spread of the
+clock's early and late arrivals. The slow and typical models carry the
+latest, which setup needs. In the fast model, where hold is judged, each
+clocked output arc lies midway between the two: on eco-10 it reads up to
+30 ps (1.6%) more than the earliest clock-to-output, and up to 31 ps
+(1.7%) less than the latest. Allow for the first in hold checks at the
+top. The SDC files source the sign-off command's helper to count the port
+budgets from the mean clock arrival. The current views come from eco-10,
+on which the whole sign-off passes; its clock insertion delay and skew
+exceed the plan's 2.7 ns and 0.6 ns (see the README), and the models carry
+the latencies of the tree as built.

@@ -362,5 +362,9 @@ outline check pass. The clock check reads 3.140 ns of insertion delay at
 the slow corner and 0.963 ns (slow) and 0.623 ns (fast) of skew; the SRAM
 clock pins arrive at 2.286 to 2.453 ns, at the early end of the other
 sinks' 2.177 to 3.140 ns, with at most 0.050 ns of slew. The model check
-finds 20 earliest clock-to-output figures at the fast corner up to 3.28%
-off.
+found 20 earliest clock-to-output figures at the fast corner up to 3.28%
+below the model, which holds the latest (APB read data, pready and
+pslverr, scan_out[1] and scan_out[6]). With the fast model's clocked
+output arcs moved midway between the earliest and the latest (commit
+``a612479``, by up to 30.7 ps), it passes at every corner: worst 2.44%
+(slow), 2.92% (typical) and 1.74% (fast).

@@ -20,14 +20,15 @@ at the slow, typical and fast corners, on the seventh ECO round's GDS
 (run `eco-10`), ends in **SIGNOFF PASS**, with 29 checks passing, among
 them routing, DRC, LVS, antenna, slack (setup +0.285 ns, hold +0.051 ns),
 electrical and clocks (clock slew at the registers 93.4 ps against
-150 ps). The RTL is frozen. Two of the project's own checks still miss,
-each listed in `signoff/pending` with its figure: the clock insertion
-delay and skew, and the fast model's earliest clock-to-output. The
-hand-off views are therefore for trial integration until those close.
+150 ps). The RTL is frozen. One of the project's own checks still
+misses, listed in `signoff/pending` with its figures: the clock insertion
+delay and skew exceed the plan's 2.7 ns and 0.6 ns.
 The figures below come from the layout built by commit `610202f` (runs
 `cts-11`, `grt-19`, `route-6` and `eco-4` to `eco-10` in `runs/`), judged
 by that sign-off run (commit `c63e663`, whose only changes from `610202f`
-are the pending list and documents) and by the project's own checks.
+are the pending list and documents) and by the project's own checks; the
+hand-off views and the model check come from commit `a612479`, which
+changes only how the fast model is written.
 
 ## Targets and results
 
@@ -46,7 +47,7 @@ are the pending list and documents) and by the project's own checks.
 | Static IR drop | 3% per rail | 0.096% (1.15 mV) on VSS and 0.083% (0.99 mV) on VDD at 153.5 mW on the workload, with every TopMetal1 supply pin taken as ideal | sign-off on eco-10 |
 | Layers | Metal1 to TopMetal1 | no TopMetal2 shape in the GDS | `make check-tm2` on eco-10 |
 | Pin match, east to west | same offsets and layers | 144 pairs equal | `make check-pins` on eco-10 |
-| Liberty models | within 3% of the block's own timing | every figure at the slow and typical corners within 3%; at the fast corner 20 earliest clock-to-output figures are up to 3.28% off (missed) | `make check-model` on eco-10 |
+| Liberty models | within 3% of the block's own timing | every figure within 3%: worst 2.44% (slow), 2.92% (typical), 1.74% (fast, with the clocked outputs centred between earliest and latest) | `make check-model` on eco-10 |
 | DRC and LVS | clean | clean, with the SRAMs as the kit's black boxes; sign-off does not check density | sign-off on eco-10 |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off |
@@ -139,20 +140,25 @@ Closed:
   the last two on misses of a few picoseconds or femtofarads that each
   next round repaired with a wider margin (`runs/signoff_runs.rst`).
 - The project's own checks, each seen to fail on the bad input that
-  `make check-rejects` builds (run on commit `34e97b3` against eco-8's
-  views; the checks have not changed since). On eco-10's database the pin
+  `make check-rejects` builds (run on commit `a612479` against eco-10's
+  database and views). On eco-10's database the pin
   match, the scan shift through all eight chains, the four-state
-  simulation, the TopMetal2 check and the outline check on the floorplan
-  pass. The SDC sets no clock slew limit, so no clock slew check of the
+  simulation, the TopMetal2 check, the model check (views of commit
+  `a612479`) and the outline check on the floorplan pass. The SDC sets no clock slew limit, so no clock slew check of the
   project's own is needed.
 - TopMetal2 belongs to the chip, so `make check-tm2` requires that the
   block's GDS holds no TopMetal2 shape. The kit's TopMetal2 spacing rule for
   wide parallel lines then has nothing of the block's to judge.
 - Hand-off views (`make views`): GDS, LEF abstract, netlists, SDC of both
   modes, and SPEF and Liberty at the slow, typical and fast corners, each
-  model written in a session of its own, from eco-10.
+  model written in a session of its own, from eco-10. A Liberty arc holds
+  one clock-to-output value and `write_timing_model` writes the latest;
+  at the fast corner, where the earliest was up to 3.28% below it, each
+  clocked output arc is moved midway between the two
+  (`flow/scripts/views_centre.py`), and the model check passes at every
+  corner (`doc/integration.rst`, section Hand-off views).
 
-Open (the first two with their figures in `signoff/pending`):
+Open (the first with its figures in `signoff/pending`):
 
 - Clock insertion delay (3.140 ns at the slow corner against 2.7 ns) and
   skew (0.963 ns slow, 0.623 ns fast, against 0.6 ns), on eco-10, in the
@@ -164,10 +170,6 @@ Open (the first two with their figures in `signoff/pending`):
   nets on the routed tree was weighed and would at best bring the delay
   near the limit; the fix needs the tree built again, with every ECO
   round after it.
-- The Liberty models hold one clock-to-output value per arc: the
-  installed `write_timing_model` writes the latest only, so 20 earliest
-  clock-to-output figures (APB read data, pready and pslverr, scan_out[1]
-  and scan_out[6]) are up to 3.28% below it at the fast corner (eco-10).
 - The IR drop is measured with ideal supplies on every TopMetal1 pin, and
   the grid has no horizontal Metal5 straps over the logic area.
 - The die is 1.4966 times as tall as wide and the core 1.5006, both within
