@@ -114,7 +114,9 @@ Closed:
   latches and a buffer at every scan port, placement, clock gates split by
   the places of their registers (1,676 clones), a clock tree whose drivers
   all stay within the kit's fanout limit of 8 and whose register clock pins
-  see at most 90.6 ps of slew at the typical corner, global route without
+  see at most 93.4 ps of slew at the typical corner (sign-off on eco-10),
+  with the SRAM clock pins at the early end of the skew window, global
+  route without
   overflow, a detailed route that converges to no violation, fill, GDS, and
   seven ECO rounds on the routed database that size drivers on their
   extracted load and repair antennas after their route, the second to
