@@ -121,3 +121,21 @@ Neither was tried: together they would bring the insertion delay near the
 limit at best, and every change to the tree moves setup and hold on the
 registers behind it, which the data repair of a further round would have
 to follow.
+
+Where the insertion delay goes
+------------------------------
+
+The tree step's log (``4_1_cts.log`` of cts-11) shows two trees at the
+root: ``clk_core`` for macros, with 1,768 sinks (the 1,756 clock gates,
+split and unsplit, and the 12 SRAMs), and ``clk_core_regs`` with the
+1,368 ungated registers. On eco-8 with the functional constraints and
+sign-off's slow extraction, a gated register's clock passes the port,
+about 13 buffers of the macro tree to its leaf (about 2.2 ns), its clock
+gate (``sg13g2_slgcp_1``, 0.19 to 0.23 ns) and the two levels of the
+gate's own tree (0.25 ns). The register tree is balanced to it by seven
+delay buffers in a row at its root (``delaybuf_573`` to ``delaybuf_579``,
+0.81 ns) ahead of its own eight levels. A tree that meets 2.7 ns after
+routing therefore needs fewer levels above the clock gates, not only
+shorter wires in the memory column: for instance fewer, larger gate
+groups, whose sinks the macro tree then reaches in fewer levels, or
+buffers spaced further apart on the upper layers.
