@@ -134,7 +134,7 @@ about 13 buffers of the macro tree to its leaf (about 2.2 ns), its clock
 gate (``sg13g2_slgcp_1``, 0.19 to 0.23 ns) and the two levels of the
 gate's own tree (0.25 ns). The register tree is balanced to it by seven
 delay buffers in a row at its root (``delaybuf_573`` to ``delaybuf_579``,
-0.81 ns) ahead of its own eight levels. A tree that meets 2.7 ns after
+0.81 ns) ahead of its own nine buffers. A tree that meets 2.7 ns after
 routing therefore needs fewer levels above the clock gates, not only
 shorter wires in the memory column: for instance fewer, larger gate
 groups, whose sinks the macro tree then reaches in fewer levels, or
