@@ -171,7 +171,9 @@ Open (the first with its figures in `signoff/pending`):
   (`runs/clock_detours.rst`). Bypassing delay buffers and repeating those
   nets on the routed tree was weighed and would at best bring the delay
   near the limit; the fix needs the tree built again, with every ECO
-  round after it.
+  round after it. Trials of the tree step alone with other gate groups
+  and buffer spacings gained at most 0.11 ns on the estimate
+  (`runs/clock_tree_trials.rst`).
 - The IR drop is measured with ideal supplies on every TopMetal1 pin, and
   the grid has no horizontal Metal5 straps over the logic area.
 - The die is 1.4966 times as tall as wide and the core 1.5006, both within
