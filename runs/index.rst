@@ -380,3 +380,39 @@ is kept beside this table.
      - 0
      - 1.601
      - Sixth and seventh ECO rounds, Sign-off runs
+   * - cts-12
+     - tree step alone on cts-11's placement, clock gates in groups of 64 within 300 um; clock check on the estimate: 3.402 ns, skew 0.737 ns (slow)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Clock tree trials
+   * - cts-13
+     - as cts-12 with groups of 128 within 400 um: 3.707 ns, skew 0.956 ns (slow)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Clock tree trials
+   * - cts-14
+     - as cts-12 with groups of 16 within 120 um: 3.251 ns, skew 0.760 ns (slow)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Clock tree trials
+   * - cts-15
+     - as cts-11 with the tree's buffers 800 um apart and branching buffers at 200 um: 3.047 ns, skew 0.641 ns (slow)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Clock tree trials
