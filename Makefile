@@ -14,30 +14,22 @@ FLOW_SETTINGS = flow/config.mk constraints/cfm_func.sdc
 synth_inputs = $(RTL_FILES) $(FLOW_SETTINGS)
 FLOORPLAN_SCRIPTS = floorplan floorplan_plan make_tracks fastroute scan_replace pins macro_place cut_rows pdn check_supplies
 PLACE_SCRIPTS = floorplan_plan scan_stitch check_placed
-CTS_SCRIPTS = clock_tree clock_gate_split clock_repair
+CTS_SCRIPTS = clock_tree clock_trunk clock_gate_split clock_repair
 GRT_SCRIPTS = global_route_setup port_diodes global_route route_repair
 floorplan_inputs = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS:%=flow/scripts/%.tcl)
 place_inputs = $(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS) $(PLACE_SCRIPTS:%=flow/scripts/%.tcl)
 cts_inputs = $(RESULTS)/3_place.odb $(FLOW_SETTINGS) $(CTS_SCRIPTS:%=flow/scripts/%.tcl)
 grt_inputs = $(RESULTS)/4_cts.odb $(FLOW_SETTINGS) $(GRT_SCRIPTS:%=flow/scripts/%.tcl)
 route_inputs = $(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)
-eco_inputs = $(RESULTS)/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl flow/scripts/global_route.tcl
-eco2_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
-	flow/scripts/global_route.tcl
-eco3_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco2/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
-	flow/scripts/global_route.tcl flow/eco3.mk
-eco4_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco3/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
-	flow/scripts/global_route.tcl flow/eco4.mk
-eco5_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
-	flow/scripts/global_route.tcl flow/eco5.mk
-eco6_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco5/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
-	flow/scripts/global_route.tcl flow/eco6.mk
-eco7_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco6/6_final.odb $(FLOW_SETTINGS) flow/scripts/eco.tcl \
-	flow/scripts/global_route.tcl flow/eco7.mk
-# the round whose database sign-off, the views and the picture take
-LAST_ECO = eco7
+ECO_SCRIPTS = eco clock_balance global_route
+eco_inputs = $(RESULTS)/6_final.odb $(FLOW_SETTINGS) $(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco.mk
+eco2_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco/6_final.odb $(FLOW_SETTINGS) \
+	$(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco.mk flow/eco2.mk
+eco3_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco2/6_final.odb $(FLOW_SETTINGS) \
+	$(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco.mk flow/eco3.mk
+LAST_ECO = eco3
 
-.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 eco5 eco6 eco7 check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco eco2 eco3 check-floorplan clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -48,10 +40,6 @@ route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 eco2: $(STAMPS)/eco2.done
 eco3: $(STAMPS)/eco3.done
-eco4: $(STAMPS)/eco4.done
-eco5: $(STAMPS)/eco5.done
-eco6: $(STAMPS)/eco6.done
-eco7: $(STAMPS)/eco7.done
 
 # A stage reruns when the content of its inputs changes: each hash file is
 # rewritten only when the hash differs, and the stage depends on its date.
@@ -99,47 +87,21 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	$(ORFS) do-gds
 	touch $@
 
-# The ECO works on a copy of the routed block in a flow variant of its own,
-# and ends with the flow's own final report and GDS.
-ORFS_ECO = $(ORFS) FLOW_VARIANT=eco CFM_ECO_SOURCE=$(abspath $(RESULTS))/6_final.odb
-
-$(STAMPS)/eco.hash: $(STAMPS)/route.done
-$(STAMPS)/eco.done: $(STAMPS)/eco.hash
-	$(ORFS_ECO) clean_finish
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ECO) do-6_report do-gds
-	touch $@
-
-# A second round repairs the ECO's database against sign-off's own
-# extraction at each corner, which reads longer delays on the same wires
-# than the flow's. Sign-off is asked for its parasitics alone.
-ECO_PARASITICS = build/signoff/eco-parasitics
-# The second round routes every signal net again from its guides: routed
-# incrementally, it stopped with DRT-1231 on a pin that it had not touched.
-ORFS_ECO2 = $(ORFS) FLOW_VARIANT=eco2 CFM_ECO_SOURCE=$(abspath $(FLOW_BUILD))/results/ihp-sg13g2/cfm/eco/6_final.odb \
-	CFM_ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics CFM_ECO_REROUTE_ALL=1
-
-$(STAMPS)/eco2.hash: $(STAMPS)/eco.done
-$(STAMPS)/eco2.done: $(STAMPS)/eco2.hash
-	signoff run signoff/cfm.toml --only parasitics -D results=$(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco \
-		--out $(ECO_PARASITICS)
-	$(ORFS_ECO2) clean_finish
-	$(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ECO2) do-6_report do-gds
-	touch $@
-
-# Later rounds
-# Each later round repairs the round before against sign-off's extraction
-# of it, in a flow variant of its own. Its settings are in a file of their
-# own, flow/ROUND.mk, an input of the round. Sign-off, the views and the
-# picture take the database of the round named by LAST_ECO.
+# ECO rounds
+# Each round repairs the routed block of the stage before against sign-off's
+# own extraction of it at each corner, which reads longer delays on the
+# same wires than the flow's, in a flow variant of its own, and ends with
+# the flow's own final report and GDS. Sign-off is asked for its parasitics
+# alone. A round's settings are in flow/ROUND.mk, an input of the round.
+# Sign-off, the views and the picture take the database of the round named
+# by LAST_ECO.
 define eco_round
 include flow/$(1).mk
 
-$$(STAMPS)/$(1).hash: $$(STAMPS)/$(2).done
+$$(STAMPS)/$(1).hash: $$(STAMPS)/$(3).done
 $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).hash
 	signoff run signoff/cfm.toml --only parasitics -D results=$$(FLOW_BUILD)/results/ihp-sg13g2/cfm/$(2) \
-		--out build/signoff/$(2)-parasitics
+		--out $$(FLOW_BUILD)/parasitics/$(2)
 	$$(ORFS) FLOW_VARIANT=$(1) $$(call eco_from,$(2)) $$($(1)_settings) clean_finish
 	$$(ORFS) FLOW_VARIANT=$(1) $$(call eco_from,$(2)) $$($(1)_settings) \
 		run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
@@ -147,19 +109,17 @@ $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).hash
 	touch $$@
 endef
 eco_from = CFM_ECO_SOURCE=$(abspath $(FLOW_BUILD))/results/ihp-sg13g2/cfm/$(1)/6_final.odb \
-	CFM_ECO_SPEF_DIR=$(abspath build/signoff/$(1)-parasitics)/parasitics
+	CFM_ECO_SPEF_DIR=$(abspath $(FLOW_BUILD))/parasitics/$(1)/parasitics
 
-$(eval $(call eco_round,eco3,eco2))
-$(eval $(call eco_round,eco4,eco3))
-$(eval $(call eco_round,eco5,eco4))
-$(eval $(call eco_round,eco6,eco5))
-$(eval $(call eco_round,eco7,eco6))
+$(eval $(call eco_round,eco,base,route))
+$(eval $(call eco_round,eco2,eco,eco))
+$(eval $(call eco_round,eco3,eco2,eco2))
 
 check-floorplan: place
 	CFM_BUILD=$(FLOW_BUILD) openroad -no_init -exit scripts/check_floorplan.tcl
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports $(STAMPS)
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports $(FLOW_BUILD)/parasitics $(STAMPS)
 
 FORCE:
 

@@ -120,9 +120,11 @@ $(VIEWS_SPEFS): $(VIEWS_DIR)/cfm_%.spef: $(VIEWS_STAMPS)/spef_%.hash
 # counts as well: on eco-10 the two differed by up to 3.3% on the APB
 # outputs and two scan outputs, the spread of the clock's early and late
 # arrivals. There the clocked output arcs are moved to the middle of the
-# two, so that both lie within half the spread. The slow and typical
-# models keep the latest, which setup needs.
-VIEWS_CENTRED = fast
+# two, so that both lie within half the spread. On eco-13 the typical
+# model's latest was up to 3.05% above the earliest as well, on the track
+# outputs, so the typical model is centred too. The slow model keeps the
+# latest, which setup at the sign-off corner needs.
+VIEWS_CENTRED = fast typ
 views_shifts = $(if $(filter $(1),$(VIEWS_CENTRED)),$(VIEWS_WORK)/shifts_$(1).tsv)
 
 $(VIEWS_CORNERS:%=$(VIEWS_STAMPS)/model_%.hash): $(VIEWS_STAMPS)/model_%.hash: $(VIEWS_DIR)/cfm_%.spef $(VIEWS_WORK)/cfm_model.sdc FORCE

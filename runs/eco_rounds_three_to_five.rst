@@ -6,6 +6,12 @@ layout (eco-5). Each round reads sign-off's own extraction of the round before
 (``signoff run --only parasitics``) and routes every signal net again, as
 the second round does.
 
+The settings files and make targets named here (``flow/eco3.mk`` to
+``flow/eco7.mk``, ``make eco3`` to ``make eco7``) belong to the flow as it
+stood at commit ``5d96a1f``. The flow with the core clock's own tree has
+two rounds, ``make eco`` and ``make eco2``, whose settings start from the
+seventh round's (see "The core clock's own tree").
+
 What was seen
 -------------
 

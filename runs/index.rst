@@ -416,3 +416,138 @@ is kept beside this table.
      - not run
      - not read
      - Clock tree trials
+   * - cts-16
+     - own core clock tree (first form) on place-9, clock gates in groups of 8 within 120 um, repaired; tree builder on pclk only
+     - -0.053
+     - not read
+     - +0.051
+     -
+     -
+     - not read
+     - The core clock's own tree
+   * - grt-20
+     - global route of cts-16 with repair
+     - -0.024
+     - -0.077
+     - (not repaired)
+     - 0
+     -
+     - not read
+     - The core clock's own tree
+   * - route-7
+     - detailed route of grt-20, fill, GDS; own clock check on sign-off's extraction: 2.654 ns, skew 0.788 ns (slow); 1.305 ns, 0.436 ns (fast)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - The core clock's own tree
+   * - cts-17
+     - own core clock tree with the top at the core's centre over four quadrants, leaf groups within 120 um, SRAM leaves behind a small buffer, repaired
+     - -0.059
+     - -0.437
+     - +0.051
+     -
+     -
+     - 1.401
+     - The core clock's own tree
+   * - grt-21
+     - global route of cts-17 with repair
+     - -0.004
+     - -0.035
+     - (not repaired)
+     - 0
+     -
+     - 1.423
+     - The core clock's own tree
+   * - route-8
+     - detailed route of grt-21, fill, GDS; own clock check on sign-off's extraction: 3.265 ns, skew 0.857 ns (slow); 1.685 ns, 0.447 ns (fast)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - The core clock's own tree
+   * - cts-18
+     - as cts-17 with repeaters on the upper levels' long nets (span 700 um; 21 repeaters), repaired
+     - -0.004
+     - -0.010
+     - +0.051
+     -
+     -
+     - 1.402
+     - The core clock's own tree
+   * - grt-22
+     - global route of cts-18 with repair
+     - -0.045
+     - -0.332
+     - (not repaired)
+     - 0
+     -
+     - 1.424
+     - The core clock's own tree
+   * - route-9
+     - detailed route of grt-22, fill, GDS; own clock check on sign-off's extraction: 2.918 ns, skew 0.527 ns (slow); 1.444 ns, 0.278 ns (fast)
+     - -2.391
+     - -12.51
+     - -0.286
+     - 0
+     - 0
+     - 1.431
+     - The core clock's own tree
+   * - cts-19
+     - as cts-18 with the top south of the table SRAMs, at (858, 648) um (24 repeaters), repaired
+     - +0.001
+     - 0
+     - +0.050
+     -
+     -
+     - 1.403
+     - The core clock's own tree
+   * - grt-23
+     - global route of cts-19 with repair
+     - +0.010
+     - 0
+     - (not repaired)
+     - 0
+     -
+     - 1.423
+     - The core clock's own tree
+   * - route-10
+     - detailed route of grt-23, fill, GDS; own clock check on sign-off's extraction: 2.588 ns, skew 0.803 ns (slow); 1.223 ns, 0.426 ns (fast)
+     - -1.475
+     - -17.07
+     - -0.216
+     - 0
+     - 0
+     - 1.431
+     - The core clock's own tree
+   * - eco-11
+     - first ECO round on route-10 (clock balance, then repair against sign-off's extraction, settings of flow/eco.mk); every net routed again, fill, GDS; quick sign-off (slack, electrical, antenna, clocks) and own clock check
+     - +0.199 (flow); +0.175 (sign-off)
+     - 0 (flow)
+     - +0.032 (flow); +0.033 (sign-off)
+     -
+     - 0
+     - 1.441
+     - The core clock's own tree
+   * - eco-12
+     - second ECO round on eco-11, settings of flow/eco2.mk (those of flow/eco.mk); every net routed again, fill, GDS; quick sign-off and own clock check
+     - +0.324 (flow); +0.230 (sign-off)
+     - 0 (flow)
+     - +0.046 (flow); +0.044 (sign-off)
+     -
+     - 0
+     - 1.443
+     - The core clock's own tree
+   * - eco-13
+     - third ECO round on eco-12, as eco-12 with SRAM outputs over 85% of their capacitance limit buffered (flow/eco3.mk); every net routed again, fill, GDS, whole sign-off
+     - +0.401 (flow)
+     - 0 (flow)
+     - +0.064 (flow)
+     -
+     - 0
+     - 1.444
+     - The core clock's own tree

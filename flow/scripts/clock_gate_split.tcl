@@ -16,12 +16,13 @@
 # a half-perimeter of at most cfm_gate_span um.
 
 # Groups of up to 32 sinks within 200 um gave 1,676 clones of the 80
-# gates. At the slow corner, on the placement estimate, the registers' clock
-# then arrived between 2.02 and 2.35 ns, against 2.10 to 2.81 ns on the
-# unsplit tree. Groups of 16 within 120 um gave 2,725 clones for the same
-# skew.
-set cfm_gate_group 32
-set cfm_gate_span 200.0
+# gates, with the tree builder's tree; a gate then drove up to four leaf
+# buffers of the tree below it, and that stage took up to 0.43 ns at the
+# slow corner with the cell's one drive strength. Groups of up to 8 within
+# 120 um give about 2,900 clones, each of which drives one leaf buffer
+# (clock_trunk.tcl). A group stays inside one zone of the core.
+set cfm_gate_group 8
+set cfm_gate_span 120.0
 
 # sinks: list of {iterm x y}, in um
 proc cfm_gate_groups { sinks limit span } {
@@ -64,7 +65,8 @@ proc cfm_split_clock_gates { limit span } {
     if { [llength $sinks] == 0 } {
       continue
     }
-    set groups [cfm_gate_groups $sinks $limit $span]
+    # groups stay inside one zone of the core (clock_trunk.tcl)
+    set groups [cfm_tree_by_zone $sinks cfm_gate_groups $limit $span]
     set master [$gate getMaster]
     set number 0
     foreach group $groups {
@@ -81,14 +83,7 @@ proc cfm_split_clock_gates { limit span } {
           }
           [$clone findITerm $name] connect $input_net
         }
-        set clone_net [odb::dbNet_create $block "[$net getName]_split$number"]
-        $clone_net setSigType CLOCK
-        [$clone findITerm GCLK] connect $clone_net
-        foreach sink $group {
-          set iterm [lindex $sink 0]
-          $iterm disconnect
-          $iterm connect $clone_net
-        }
+        cfm_tree_net "[$net getName]_split$number" [$clone findITerm GCLK] $group
         incr clones
       }
       set x [expr { [tcl::mathfunc::round [expr { [::tcl::mathop::+ {*}[lmap s $group { lindex $s 1 }]] / [llength $group] * $dbu }]] }]

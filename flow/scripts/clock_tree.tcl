@@ -5,5 +5,9 @@
 # size the tree for twice the delay of its upper-layer wires.
 set_wire_rc -clock -layer Metal5
 
-# split the clock gates by the places of their registers
+# split the clock gates by the places of their registers, then build the
+# core clock's tree
+source $::env(CFM_ROOT)/flow/scripts/clock_trunk.tcl
+cfm_tree_floor
 source $::env(CFM_ROOT)/flow/scripts/clock_gate_split.tcl
+cfm_build_core_tree clk_core

@@ -97,6 +97,9 @@ proc limit_violations { } {
   if { [env_var_exists_and_non_empty CFM_ECO_SLEW_MARGIN] } {
     set found [concat $found [macro_slew_violations [dict create {*}[join [lmap v $found { list [lindex $v 1] 1 }]]]]]
   }
+  if { [env_var_exists_and_non_empty CFM_ECO_MACRO_CAP_MARGIN] } {
+    set found [concat $found [macro_cap_violations [dict create {*}[join [lmap v $found { list [lindex $v 1] 1 }]]]]]
+  }
   return $found
 }
 
@@ -108,11 +111,17 @@ proc limit_violations { } {
 # limit that a macro's Liberty gives any pin (its default aside) is read
 # from each macro file in LIB_FILES.
 proc macro_slew_limits { } {
-  global macro_slew_limits
-  if { [info exists macro_slew_limits] } {
-    return $macro_slew_limits
+  return [macro_liberty_limits max_transition]
+}
+
+# the lowest limit of one attribute that each macro's Liberty gives any pin,
+# by macro
+proc macro_liberty_limits { attribute } {
+  global macro_liberty_limits
+  if { [info exists macro_liberty_limits] && [dict exists $macro_liberty_limits $attribute] } {
+    return [dict get $macro_liberty_limits $attribute]
   }
-  set macro_slew_limits [dict create]
+  set limits_by_cell [dict create]
   foreach file $::env(LIB_FILES) {
     if { [string match *sg13g2_stdcell_* [file tail $file]] } {
       continue
@@ -123,23 +132,25 @@ proc macro_slew_limits { } {
     if { ![regexp {\mcell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell] } {
       utl::error FLW 933 "No cell in $file"
     }
-    set limits [regexp -all -inline {[^_]max_transition\s*:\s*"?([0-9.]+)} $text]
+    set limits [regexp -all -inline "\[^_\]$attribute\\s*:\\s*\"?(\[0-9.\]+)" $text]
     if { [llength $limits] == 0 } {
-      utl::error FLW 934 "No pin slew limit in $file"
+      utl::error FLW 934 "No pin $attribute in $file"
     }
-    dict set macro_slew_limits $cell [tcl::mathfunc::min {*}[lmap {match limit} $limits { set limit }]]
+    dict set limits_by_cell $cell [tcl::mathfunc::min {*}[lmap {match limit} $limits { set limit }]]
   }
-  return $macro_slew_limits
+  dict set macro_liberty_limits $attribute $limits_by_cell
+  return $limits_by_cell
 }
 
 # macro inputs within the margin of their slew limit
 # With CFM_ECO_SLEW_MARGIN set to a fraction, an SRAM input whose slew
 # exceeds that fraction of its limit counts as a violation, and its driver
 # is sized like a driver over its limit.
-proc macro_slew_violations { known } {
-  set margin $::env(CFM_ECO_SLEW_MARGIN)
-  set limits [macro_slew_limits]
-  set found {}
+# the signal pins of the macros that a table of limits names, with each
+# pin's limit times margin: {name limit} pairs, inputs but clock pins or
+# outputs, without the pins in known
+proc macro_pins { limits margin direction known } {
+  set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if { ![dict exists $limits $master] } {
@@ -147,17 +158,61 @@ proc macro_slew_violations { known } {
     }
     set limit [expr { $margin * [dict get $limits $master] }]
     foreach iterm [$inst getITerms] {
-      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK" } {
+      if { [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      if { $direction eq "input" ? (![$iterm isInputSignal] || [[$iterm getNet] getSigType] eq "CLOCK")
+                                 : ![$iterm isOutputSignal] } {
         continue
       }
       set name [$inst getName]/[[$iterm getMTerm] getName]
-      if { [dict exists $known $name] } {
-        continue
+      if { ![dict exists $known $name] } {
+        lappend pins $name $limit
       }
-      set slew [get_property [get_pins $name] slew_max]
-      if { $slew > $limit } {
-        lappend found [list slew $name $limit $slew]
-      }
+    }
+  }
+  return $pins
+}
+
+proc macro_slew_violations { known } {
+  set found {}
+  foreach {name limit} [macro_pins [macro_slew_limits] $::env(CFM_ECO_SLEW_MARGIN) input $known] {
+    set slew [get_property [get_pins $name] slew_max]
+    if { $slew > $limit } {
+      lappend found [list slew $name $limit $slew]
+    }
+  }
+  return $found
+}
+
+# capacitance limits of the SRAMs' outputs
+# The SRAMs' outputs allow 64 fF, and the margin on capacitance above holds
+# for the kit's cells only. After the second round on the core clock's own
+# tree (run eco-12), which routed every net again, sign-off found
+# u_table1.u_sram.u_macro/A_DOUT[3] at 69.93 fF, on a net that the round had
+# left under the limit. The lowest output limit that a macro's Liberty
+# gives is read from each macro file in LIB_FILES.
+proc macro_cap_limits { } {
+  return [macro_liberty_limits max_capacitance]
+}
+
+# macro outputs within the margin of their capacitance limit
+# With CFM_ECO_MACRO_CAP_MARGIN set to a fraction, an SRAM output whose net
+# carries more than that fraction of its limit counts as a violation, and
+# its net gets a buffer, since an SRAM has no larger size. The net's load
+# is read from the timer's report of the net, on the extraction.
+proc macro_cap_violations { known } {
+  set found {}
+  foreach {name limit} [macro_pins [macro_cap_limits] $::env(CFM_ECO_MACRO_CAP_MARGIN) output $known] {
+    sta::redirect_string_begin
+    report_net -digits 5 [get_full_name [get_nets -of_objects [get_pins $name]]]
+    set text [sta::redirect_string_end]
+    if { ![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high] } {
+      utl::error FLW 937 "No total capacitance in the report of the net of $name"
+    }
+    set load [expr { $high eq "" ? $low : max($low, $high) }]
+    if { $load > $limit } {
+      lappend found [list capacitance $name $limit $load]
     }
   }
   return $found
@@ -389,6 +444,16 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(CFM_ROOT)/flow/scripts/global_route.tcl
 global_route -start_incremental
+
+# balance the core clock's tree on the extraction
+# With CFM_ECO_CLOCK_WINDOW set to a time in ns, the early branches of the
+# core clock's tree are delayed until every register lies within that
+# window of the latest (clock_balance.tcl), before any data repair, so that
+# the repairs follow the balanced tree.
+if { [env_var_exists_and_non_empty CFM_ECO_CLOCK_WINDOW] } {
+  source $::env(CFM_ROOT)/flow/scripts/clock_balance.tcl
+  cfm_balance_clock $::env(CFM_ECO_CLOCK_WINDOW)
+}
 set_dont_use [concat $::env(DONT_USE_CELLS) [eco_dont_use]]
 # cells for hold only
 # In the third round of eco-6, with the two weakest buffers left out,
