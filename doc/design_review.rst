@@ -96,10 +96,10 @@ by their ``+test`` plusarg.
      - One delay cell per SRAM input is budgeted in the store channels, and
        the SRAM clock slew is held near 0.2 ns.
      - Hold in the whole sign-off runs on the ECO rounds' layouts: every
-       SRAM input meets it at every corner and mode (eco-7 to eco-10), and
-       on eco-10 every endpoint meets it (worst +0.051 ns). The SRAM clock
-       slew is at most 0.050 ns at the slow corner on eco-10, sharper than
-       planned (``make check-clock``)
+       SRAM input meets it at every corner and mode (eco-7 to eco-10 and
+       eco-13), and on eco-13 every endpoint meets it (worst +0.046 ns).
+       The SRAM clock slew is at most 0.059 ns at the slow corner on
+       eco-13, sharper than planned (``make check-clock``)
    * - 10
      - The outline was taken from the Q = 4 netlist, but Q may rise to 5 or
        6 later, which puts the start utilization at about 56 or 59%. The
@@ -158,9 +158,12 @@ by their ``+test`` plusarg.
        3.1 mm. With the platform's wire figures a repeated trunk takes about
        0.45 ns a mm and the tree misses 2.7 ns.
      - medium
-     - The trunk is routed on Metal4 to TopMetal1 and the tree is sized
-       with Metal5 wire figures.
-     - ``make check-clock`` on the final layout, which still misses
+     - The flow builds the core clock's tree itself, with the same number
+       of buffers on every path, repeaters on the upper levels' long nets
+       and its top south of the table SRAMs, and each ECO round balances
+       it on sign-off's extraction.
+     - ``make check-clock`` on the final layout (eco-13): 2.487 ns and
+       0.439 ns at the slow corner, 1.271 ns and 0.308 ns at the fast
    * - 16
      - The die is 2,570.40 / 1,717.44 = 1.4966 times as tall as wide, while
        the core is 1.5006. The requirement names the outline.
@@ -170,6 +173,6 @@ by their ``+test`` plusarg.
      - ``make check-outline``
 
 The north corners of the die are about 3.4 mm of wire from the clock pin,
-and a stock tree may come close to the 2.7 ns insertion limit. The trunk runs on
-the upper layers, and the insertion delay is to be measured at the first
-clock tree.
+and a stock tree may come close to the 2.7 ns insertion limit. The tree
+builder's tree missed it (3.140 ns on eco-10); the flow's own tree meets
+it (2.487 ns on eco-13).

@@ -88,19 +88,20 @@ corner.
      - parasitics, extracted with the platform's rules and scaled to the
        corner
    * - ``cfm_slow.lib``, ``cfm_typ.lib``, ``cfm_fast.lib``
-     - timing models, each written with only its corner loaded; the fast
-       model's clocked outputs centred between earliest and latest
+     - timing models, each written with only its corner loaded; the
+       typical and fast models' clocked outputs centred between earliest
+       and latest
 
 The SRAMs' fast Liberty is characterised at -55 C, and the fast model
 rests on it. A model holds one clock-to-output value per arc, and the
 block's earliest and latest clock-to-output differ by the spread of the
-clock's early and late arrivals. The slow and typical models carry the
-latest, which setup needs. In the fast model, where hold is judged, each
-clocked output arc lies midway between the two: on eco-10 it reads up to
-30 ps (1.6%) more than the earliest clock-to-output, and up to 31 ps
-(1.7%) less than the latest. Allow for the first in hold checks at the
-top. The SDC files source the sign-off command's helper to count the port
-budgets from the mean clock arrival. The current views come from eco-10,
-on which the whole sign-off passes; its clock insertion delay and skew
-exceed the plan's 2.7 ns and 0.6 ns (see the README), and the models carry
-the latencies of the tree as built.
+clock's early and late arrivals. The slow model carries the latest, which
+setup needs. In the fast model, where hold is judged, and in the typical
+model, each clocked output arc lies midway between the two: on eco-13 the
+fast model reads up to 31 ps (1.8%) more than the earliest clock-to-output
+and up to 31 ps (1.8%) less than the latest. Allow for the first in hold
+checks at the top. The SDC files source the sign-off command's helper to
+count the port budgets from the mean clock arrival. The current views come
+from eco-13, on which the whole sign-off passes and the core clock's
+insertion delay and skew meet the plan's 2.7 ns and 0.6 ns (see the
+README); the models carry the latencies of the tree as built.

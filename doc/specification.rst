@@ -283,17 +283,31 @@ the chip, so the block draws no shape on it. The static IR drop is held to
 Clock tree
 ~~~~~~~~~~
 
-The north corners of the die are about 3.4 mm of wire from the clock pin,
-so the trunk runs on the upper layers. The kit's fanout limit of 8 binds the
-tree. The SRAM clock pins are placed at the early end of the skew window.
+The north corners of the die are about 3.4 mm of wire from the clock pin.
+The core clock's tree is built by the flow itself, so that every register
+has the same number of buffers above it. A buffer beside the pin drives
+the tree's top, which stands at the core's middle width just south of the
+table SRAMs. The top's four branches serve the memory column's lower and
+upper halves and the open core's, each level below cuts its region into
+four parts with equal numbers of sinks, and the long nets of the upper
+levels carry repeaters, the same number on every branch of a level. The
+kit's fanout limit of 8 binds every net of the tree. No net below the top
+joins two channels of the memory column across an SRAM. The APB clock's
+tree is left to the tree builder.
 
 Synthesis gives each enable one clock gate, whatever the spread of its
 registers. Before the tree is built, each gate is cloned for every group of
-up to 32 of its registers within 200 um, and each clone stands at its
-group's centre, so that the core clock's own tree reaches the clones and
-the tree below a clone stays local. Cloned gates share their enable, test
-enable and clock, so the function is unchanged. A register clock pin that
-the tree leaves at the end of a long branch gets a buffer of its own.
+up to 8 of its registers within 120 um, and each clone stands at its
+group's centre and drives one leaf buffer. Cloned gates share their
+enable, test enable and clock, so the function is unchanged. The ungated
+registers' leaf buffers are driven through a small buffer that stands for
+the gate's delay. Each SRAM clock pin has a leaf buffer of its own, driven
+the same way, and so is clocked with the ungated registers, at the early
+end of the skew window.
+
+Routing moves the branches apart, so each ECO round on the routed block
+first delays the early branches of the tree's last level until every
+register lies within 0.45 ns of the latest, on sign-off's extraction.
 
 Scan
 ----

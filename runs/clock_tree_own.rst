@@ -268,10 +268,39 @@ cells only. The own clock check passed::
     func   slow    12110    12   2.569   2.120   0.449  spef
     func   fast    12110    12   1.217   0.943   0.274  spef
 
-eco-13, the third round (``make eco3``, ``flow/eco3.mk``): as the second,
+eco-13, the third round (47 min with the extraction; ``make eco3``,
+``flow/eco3.mk``): as the second,
 with every SRAM output whose net carries more than 85% of its 64 fF limit
 buffered as well (``CFM_ECO_MACRO_CAP_MARGIN``; six on eco-12's extraction,
 from 55.4 to 70.2 fF). The round buffered those six nets, sized 5 drivers
 and inserted 9 hold buffers; the clock balance again added nothing. Its
 detailed route ended with no violation and its final report read setup
 +0.401 ns and hold +0.064 ns.
+
+The whole sign-off on eco-13 passed (29 checks; "Third ECO round on the
+core clock's own tree" in the record of the sign-off runs), and so did
+every own check. ``make check-clock`` on eco-13, with the flow's
+extraction, read::
+
+    func   slow    12110    12   2.487   2.049   0.439  spef
+    func   fast    12110    12   1.271   0.963   0.308  spef
+
+Against eco-10, the layout of the tree builder's tree, the own tree has
+0.65 ns less insertion delay and less than half the skew at the slow corner, 2,576
+fewer placed cells (66,256), 0.157 mm2 less cell area (1.444 mm2) and
+25 mW less power on the workload (128.5 mW, 46.3 mW of it in the clock
+network against 70.8 mW).
+
+Weaknesses that stay:
+
+- The tree is balanced on the placement estimate, which does not see
+  the router's detours; the balance in the ECO rounds can only delay
+  early branches, so the latest register sets the insertion delay, and a
+  detour on a late branch in a later route would raise it. The margin is
+  0.21 ns at the slow corner on eco-13.
+- The top's place (south of the table SRAMs) and the zones (the memory
+  column's channels) are read from this floorplan's macros; another
+  floorplan would need them looked at again.
+- The rounds' own view leaves the test controls free and so reads setup
+  misses on the clock gates' test enables (-2.356 ns on route-10) that
+  sign-off, with the mode's case analysis, does not have.

@@ -543,10 +543,10 @@ is kept beside this table.
      - 1.443
      - The core clock's own tree
    * - eco-13
-     - third ECO round on eco-12, as eco-12 with SRAM outputs over 85% of their capacitance limit buffered (flow/eco3.mk); every net routed again, fill, GDS, whole sign-off
-     - +0.401 (flow)
+     - third ECO round on eco-12, as eco-12 with SRAM outputs over 85% of their capacitance limit buffered (flow/eco3.mk); every net routed again, fill, GDS, whole sign-off (PASS); own clock check 2.487 ns, skew 0.439 ns (slow)
+     - +0.401 (flow); +0.275 (sign-off)
      - 0 (flow)
-     - +0.064 (flow)
+     - +0.064 (flow); +0.046 (sign-off)
      -
      - 0
      - 1.444

@@ -368,3 +368,52 @@ pslverr, scan_out[1] and scan_out[6]). With the fast model's clocked
 output arcs moved midway between the earliest and the latest (commit
 ``a612479``, by up to 30.7 ps), it passes at every corner: worst 2.44%
 (slow), 2.92% (typical) and 1.74% (fast).
+
+Third ECO round on the core clock's own tree
+--------------------------------------------
+
+A whole run (``taskset -c 0-7 signoff run signoff/cfm.toml --record -j 8
+-D results=build/flow3/results/ihp-sg13g2/cfm/eco3 --out
+build/signoff/cfm-eco13``) judged the third ECO round on the flow's own
+core clock tree (eco-13; see "The core clock's own tree"), built by the
+flow of commit ``ca2da97`` in a build folder of its own. It took 48
+minutes on 8 cores (46 of them until the DRC deck ended), rewrote
+``runs/signoff.csv`` and ended in::
+
+    SIGNOFF PASS cfm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+- setup +0.275 ns at the slow corner, from
+  ``u_writer.captured_data[119]`` to the enable of the clock gate
+  ``u_writer.u_gate_count.u_cell_split24``; output setup +1.301 ns; the
+  shift mode +13.278 ns;
+- hold +0.046 ns at the fast corner in the shift mode and +0.068 ns in
+  the functional mode; output hold +0.482 ns at the slow corner;
+- no pin over its slew or capacitance limit; the closest SRAM pins are
+  ``u_store2.u_sram_hi.u_macro/A_DOUT[62]`` at 54.02 fF against 64 fF and
+  ``u_store2.u_sram_hi.u_macro/A_DIN[61]`` at 0.2746 ns against 0.476 ns
+  (typical corner); the closest of all is ``_113366_/A`` at 2.468 ns
+  against 2.507 ns at the slow corner;
+- clock slew at the register clock pins 80.3 ps at the typical corner;
+  the port registers of ``clk_core`` within 0.261 ns of their mean at the
+  slow corner (limit 0.5 ns);
+- DRC: the kit's deck (862 rules) passed, with the SRAMs as black boxes
+  and density not checked; LVS clean with the SRAMs as black boxes;
+- 66,256 placed cells, 1.444 mm2; 128.5 mW on the workload (46.3 mW in
+  the clock network, against 70.8 mW on eco-10); IR drop 0.162%
+  (1.94 mV) on VSS and 0.091% (1.09 mV) on VDD.
+
+The project's own checks on eco-13 (commit ``ca2da97``): the pin match,
+the scan shift through all eight chains, the four-state simulation, the
+TopMetal2 check, the outline check and the clock check pass. The clock
+check reads, with the flow's extraction::
+
+    func   slow    12110    12   2.487   2.049   0.439  spef
+    func   fast    12110    12   1.271   0.963   0.308  spef
+
+and the SRAM clock pins arrive at 2.107 to 2.232 ns, at the early end of
+the other sinks' 2.049 to 2.487 ns, with at most 0.059 ns of slew. The
+model check first found 13 earliest clock-to-output figures of the typical
+model up to 3.05% below it (the track outputs); with the typical model
+centred like the fast one (``VIEWS_CENTRED`` in ``flow/views.mk``) it
+passes at every corner: worst 2.51% (slow), 1.65% (typical) and 1.97%
+(fast). ``make check-rejects`` passed on eco-13's database and views.

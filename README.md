@@ -10,45 +10,45 @@ chip's 144-bit frame-buffer write bus through one register.
 
 <img src="doc/images/cfm_final.png" width="240" alt="Final layout">
 
-*Layout after the seventh ECO round, run `eco-10` (`make picture`, drawn by `scripts/layout_picture.py`):
+*Layout after the third ECO round on the core clock's own tree, run `eco-13` (`make picture`, drawn by `scripts/layout_picture.py`):
 SRAM column over the full height on the west, engines 0 to 3 in red, orange, yellow and green,
 stores' registers in cyan, crossbar in blue, writer in teal, tracker in
 pink, pass-through flops in white.*
 
 The whole sign-off passes: `signoff run signoff/cfm.toml`, in both modes
-at the slow, typical and fast corners, on the seventh ECO round's GDS
-(run `eco-10`), ends in **SIGNOFF PASS**, with 29 checks passing, among
-them routing, DRC, LVS, antenna, slack (setup +0.285 ns, hold +0.051 ns),
-electrical and clocks (clock slew at the registers 93.4 ps against
-150 ps). The RTL is frozen. One of the project's own checks still
-misses, listed in `signoff/pending` with its figures: the clock insertion
-delay and skew exceed the plan's 2.7 ns and 0.6 ns.
-The figures below come from the layout built by commit `610202f` (runs
-`cts-11`, `grt-19`, `route-6` and `eco-4` to `eco-10` in `runs/`), judged
-by that sign-off run (commit `c63e663`, whose only changes from `610202f`
-are the pending list and documents) and by the project's own checks; the
-hand-off views and the model check come from commit `a612479`, which
-changes only how the fast model is written.
+at the slow, typical and fast corners, on the third ECO round's GDS (run
+`eco-13`), ends in **SIGNOFF PASS**, with 29 checks passing, among
+them routing, DRC, LVS, antenna, slack (setup +0.275 ns, hold
++0.046 ns), electrical and clocks (clock slew at the registers
+80.3 ps against 150 ps). The RTL is frozen. Every one of the
+project's own checks passes, the clock check among them: the core clock's
+tree, which the flow now builds itself, has 2.487 ns of insertion delay
+and 0.439 ns of skew at the slow corner against the plan's 2.7 ns and
+0.6 ns.
+The figures below come from the layout built by commit `ca2da97` (runs
+`cts-19`, `grt-23`, `route-10` and `eco-11` to `eco-13` in `runs/`),
+judged by that sign-off run and by the project's own checks, whose runs
+are named in the table.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.47 ns | met, worst setup slack +0.285 ns, extracted, 5% OCV, 0.25 ns uncertainty | sign-off on eco-10 |
-| Hold, every corner and mode | no negative slack | met, worst +0.051 ns at the fast corner, in both modes | sign-off on eco-10 |
+| Core clock, slow corner | 8.47 ns | met, worst setup slack +0.275 ns, extracted, 5% OCV, 0.25 ns uncertainty | sign-off on eco-13 |
+| Hold, every corner and mode | no negative slack | met, worst +0.046 ns at the fast corner in the shift mode, +0.068 ns in the functional mode | sign-off on eco-13 |
 | Track latency, 512 features per image, Q = 4 | 10,000 cycles | 8,069 cycles | bench `test=workload` |
 | Pass-through latency | exactly one cycle | one cycle in every cycle of every bench run, through both resets | bench, all runs |
-| Cells | about 32,000 | 45,447 logic cells after synthesis; 68,832 placed cells with buffers, clock tree, 1,676 cloned clock gates, diodes and taps, 1.601 mm2 | sign-off on eco-10 |
+| Cells | about 32,000 | 45,447 logic cells after synthesis; 66,256 placed cells with buffers, clock tree, 2,894 cloned clock gates, diodes and taps, 1.444 mm2 | sign-off on eco-13 |
 | Utilization at start | 53% | 52.97% at the floorplan | place-9 |
 | Outline, frozen | 1.5 times as tall as wide | die 1,717.44 x 2,570.40 um (1.4966), core 1,707.84 x 2,562.84 um (1.5006) | `make check-outline` |
-| Core clock insertion delay | 2.7 ns | 3.140 ns at the slow corner (missed), 1.644 ns at the fast corner | `make check-clock` on eco-10 |
-| Core clock skew | 0.6 ns | 0.963 ns slow, 0.623 ns fast (missed) | `make check-clock` on eco-10 |
-| SRAM clock pins | at the early end of the skew window, slew held near 0.2 ns | 2.286 to 2.453 ns against 2.177 to 3.140 ns for the other sinks at the slow corner; slew at most 0.050 ns, sharper than the plan's figure | `make check-clock` on eco-10 |
-| Static IR drop | 3% per rail | 0.096% (1.15 mV) on VSS and 0.083% (0.99 mV) on VDD at 153.5 mW on the workload, with every TopMetal1 supply pin taken as ideal | sign-off on eco-10 |
-| Layers | Metal1 to TopMetal1 | no TopMetal2 shape in the GDS | `make check-tm2` on eco-10 |
-| Pin match, east to west | same offsets and layers | 144 pairs equal | `make check-pins` on eco-10 |
-| Liberty models | within 3% of the block's own timing | every figure within 3%: worst 2.44% (slow), 2.92% (typical), 1.74% (fast, with the clocked outputs centred between earliest and latest) | `make check-model` on eco-10 |
-| DRC and LVS | clean | clean, with the SRAMs as the kit's black boxes; sign-off does not check density | sign-off on eco-10 |
+| Core clock insertion delay | 2.7 ns | met: 2.487 ns at the slow corner, 1.271 ns at the fast corner, in both modes | `make check-clock` on eco-13 |
+| Core clock skew | 0.6 ns | met: 0.439 ns slow, 0.308 ns fast | `make check-clock` on eco-13 |
+| SRAM clock pins | at the early end of the skew window, slew held near 0.2 ns | 2.107 to 2.232 ns against 2.049 to 2.487 ns for the other sinks at the slow corner; slew at most 0.059 ns, sharper than the plan's figure | `make check-clock` on eco-13 |
+| Static IR drop | 3% per rail | 0.162% (1.94 mV) on VSS and 0.091% (1.09 mV) on VDD at 128.5 mW on the workload, with every TopMetal1 supply pin taken as ideal | sign-off on eco-13 |
+| Layers | Metal1 to TopMetal1 | no TopMetal2 shape in the GDS | `make check-tm2` on eco-13 |
+| Pin match, east to west | same offsets and layers | 144 pairs equal | `make check-pins` on eco-13 |
+| Liberty models | within 3% of the block's own timing | every figure within 3%: worst 2.51% (slow), 1.65% (typical), 1.97% (fast; the typical and fast models with the clocked outputs centred between earliest and latest) | `make check-model` on eco-13 |
+| DRC and LVS | clean | clean, with the SRAMs as the kit's black boxes; sign-off does not check density | sign-off on eco-13 |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off |
 
@@ -81,12 +81,12 @@ placed database.
 | `make bench` | builds the bench with Verilator and runs its seven runs |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stages through placement, into `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco` to `make eco7` | clock tree, global route, detailed route with fill and GDS, and the ECO rounds on the routed database (settings of the third to seventh in `flow/eco3.mk` to `flow/eco7.mk`) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make eco3` | clock tree, global route, detailed route with fill and GDS, and the three ECO rounds on the routed database (settings in `flow/eco.mk`, `flow/eco2.mk` and `flow/eco3.mk`) |
 | `make check-floorplan` | floorplan, pin and scan checks on the placed database |
 | `make check-pins`, `check-scan`, `check-xsim`, `check-clock`, `check-outline`, `check-tm2`, `check-model` | the project's own checks beside sign-off |
 | `make check-rejects` | shows each own check failing on a bad input |
 | `make views`, `make check-model` | hand-off views in `build/views`, and each Liberty model against the block's own timing |
-| `make signoff` | rebuilds through the seventh ECO round, then runs the whole sign-off and the own checks |
+| `make signoff` | rebuilds through the third ECO round, then runs the whole sign-off and the own checks |
 | `make picture` | the layout picture above |
 
 ## Documents
@@ -112,68 +112,72 @@ Closed:
 - Floorplan with the memory column over the core's full height, pins,
   power grid, scan replacement and eight balanced chains with lockup
   latches and a buffer at every scan port, placement, clock gates split by
-  the places of their registers (1,676 clones), a clock tree whose drivers
-  all stay within the kit's fanout limit of 8 and whose register clock pins
-  see at most 93.4 ps of slew at the typical corner (sign-off on eco-10),
-  with the SRAM clock pins at the early end of the skew window, global
-  route without
-  overflow, a detailed route that converges to no violation, fill, GDS, and
-  seven ECO rounds on the routed database that size drivers on their
-  extracted load and repair antennas after their route, the second to
-  seventh on sign-off's own extraction of the round before and with every
-  net routed again; the third to seventh add buffers of at least
-  `sg13g2_buf_4`, treat a load over 90% of a cell's limit (85% from the
-  sixth) as a miss and repair setup first by sizing alone, the fourth to
-  seventh leave the delay cells to hold repair, the fifth to seventh count
-  fan-out without the antenna diodes, so that they add no buffer but hold
-  buffers, the sixth and seventh repair hold to 0.08 ns, and the seventh
-  repairs setup to 0.3 ns and holds each SRAM input's slew to 90% of its
-  limit (`runs/clock_gate_split.rst`, `runs/eco_extracted_load.rst`,
-  `runs/eco_rounds_three_to_five.rst`, `runs/eco_rounds_six_seven.rst`)
-- A whole sign-off run on the seventh ECO round's GDS (run `eco-10`), in
+  the places of their registers (2,894 clones, each driving one leaf
+  buffer), and a core clock tree that the flow builds itself
+  (`flow/scripts/clock_trunk.tcl`): a buffer at the pin drives the tree's
+  top south of the table SRAMs, whose four branches serve the memory
+  column's and the open core's halves; each level below cuts its region
+  into four parts with equal numbers of sinks; repeaters split the upper
+  levels' long nets, the same number on each branch of a level; every
+  register has the same number of buffers above it; every net stays
+  within the kit's fanout limit of 8, and no net below the top joins two
+  channels of the memory column across an SRAM. The tree builder builds
+  only the APB clock's tree. Global route without overflow, a detailed
+  route that converges to no violation, fill, GDS, and three ECO rounds
+  on the routed database, each on sign-off's own extraction of the stage
+  before, with every net routed again: each first balances the core
+  clock's tree, delaying the early branches of its last level until every
+  register lies within 0.45 ns of the latest
+  (`flow/scripts/clock_balance.tcl`), then sizes drivers on their
+  extracted load with a margin of 85% on capacitance and 90% on the SRAM
+  inputs' slew, repairs setup to 0.3 ns and hold to 0.08 ns, leaves the
+  delay cells to hold repair and repairs antennas after its route; the
+  third also buffers every SRAM output over 85% of its capacitance limit
+  (`runs/clock_tree_own.rst`; the seven rounds on the tree builder's tree
+  that came to these settings are in `runs/clock_gate_split.rst`,
+  `runs/eco_extracted_load.rst`, `runs/eco_rounds_three_to_five.rst` and
+  `runs/eco_rounds_six_seven.rst`)
+- A whole sign-off run on the third ECO round's GDS (run `eco-13`), in
   both modes at the slow, typical and fast corners: SIGNOFF PASS, with
   these 29 checks passing: lock, design, bench, coverage, mutants,
   gatesim, size, equiv, rtl, structure, crossings, placement, macros,
   grid, routing, antenna, drc, lvs, slack, electrical, clocks, power, ir,
   corners, parasitics, sdc, constrained, exceptions and goals; frozen,
-  rebuilt, levels, faults and record do not apply to this run. It wrote
-  `runs/signoff.csv` (`--record`), so its record check had nothing to
-  compare. Whole runs on the earlier rounds (eco-4 to eco-9) ended OPEN,
-  the last two on misses of a few picoseconds or femtofarads that each
-  next round repaired with a wider margin (`runs/signoff_runs.rst`).
+  rebuilt, levels, faults and record do not apply to this
+  run. It wrote `runs/signoff.csv` (`--record`), so its record check had
+  nothing to compare. Whole runs on the earlier layout with the tree
+  builder's tree ended OPEN on eco-4 to eco-9 and passed on eco-10
+  (`runs/signoff_runs.rst`); the first two rounds on the own tree were
+  judged by sign-off's slack, electrical, antenna and clocks checks alone,
+  which failed electrical on eight SRAM pins (eco-11) and one (eco-12).
 - The project's own checks, each seen to fail on the bad input that
-  `make check-rejects` builds (run on commit `a612479` against eco-10's
-  database and views). On eco-10's database the pin
-  match, the scan shift through all eight chains, the four-state
-  simulation, the TopMetal2 check, the model check (views of commit
-  `a612479`) and the outline check on the floorplan pass. The SDC sets no clock slew limit, so no clock slew check of the
-  project's own is needed.
+  `make check-rejects` builds (run on commit `ca2da97` against eco-13's
+  database and views). On eco-13's database the pin match, the scan shift
+  through all eight chains, the four-state simulation, the clock check
+  (insertion delay and skew, both modes, slow and fast corners), the
+  TopMetal2 check, the model check and the outline check on the
+  floorplan pass. The SDC sets no clock slew limit, so no clock slew
+  check of the project's own is needed.
 - TopMetal2 belongs to the chip, so `make check-tm2` requires that the
   block's GDS holds no TopMetal2 shape. The kit's TopMetal2 spacing rule for
   wide parallel lines then has nothing of the block's to judge.
 - Hand-off views (`make views`): GDS, LEF abstract, netlists, SDC of both
   modes, and SPEF and Liberty at the slow, typical and fast corners, each
-  model written in a session of its own, from eco-10. A Liberty arc holds
+  model written in a session of its own, from eco-13. A Liberty arc holds
   one clock-to-output value and `write_timing_model` writes the latest;
-  at the fast corner, where the earliest was up to 3.28% below it, each
-  clocked output arc is moved midway between the two
-  (`flow/scripts/views_centre.py`), and the model check passes at every
-  corner (`doc/integration.rst`, section Hand-off views).
+  at the typical and fast corners, where the latest was up to 3.1% and
+  3.6% above the earliest, each clocked output arc is moved midway between
+  the two (`flow/scripts/views_centre.py`), and the model check passes at
+  every corner (`doc/integration.rst`, section Hand-off views).
 
-Open (the first with its figures in `signoff/pending`):
+Open:
 
-- Clock insertion delay (3.140 ns at the slow corner against 2.7 ns) and
-  skew (0.963 ns slow, 0.623 ns fast, against 0.6 ns), on eco-10, in the
-  project's own clock check. On eco-5 (3.137 ns), the placement estimate
-  of the same tree read 2.386 ns and 0.350 ns: ten tree nets that join
-  pins in two channels of the memory column are routed 1.0 to 1.7 mm
-  round it, and 220 of the 312 late registers lie behind one of them
-  (`runs/clock_detours.rst`). Bypassing delay buffers and repeating those
-  nets on the routed tree was weighed and would at best bring the delay
-  near the limit; the fix needs the tree built again, with every ECO
-  round after it. Trials of the tree step alone with other gate groups
-  and buffer spacings gained at most 0.11 ns on the estimate
-  (`runs/clock_tree_trials.rst`).
+- The core clock's tree is balanced on the placement estimate, and each
+  ECO round can only delay its early branches on the extraction, so a
+  router's detour on a late branch would raise the insertion delay; the
+  margin is 0.21 ns at the slow corner on eco-13. The top's place and the
+  zones are read from this floorplan's macros
+  (`runs/clock_tree_own.rst`).
 - The IR drop is measured with ideal supplies on every TopMetal1 pin, and
   the grid has no horizontal Metal5 straps over the logic area.
 - The die is 1.4966 times as tall as wide and the core 1.5006, both within
