@@ -175,7 +175,7 @@ check-tm2:
 
 check-rejects: place views
 	$(RUN_CHECK) --timeout 7200 rejects python3 scripts/check_rejects.py --gds $(CHECK_GDS) \
-		--views $(VIEWS_DIR) --views-odb $(VIEWS_ODB)
+		--views $(VIEWS_DIR) --views-odb $(VIEWS_ODB) --cell-lefs $(VIEWS_CELL_LEFS) --top-layer $(VIEWS_TOP_LAYER)
 
 # whole sign-off
 # It rebuilds the layout through the last ECO round, runs every check of the

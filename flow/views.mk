@@ -76,12 +76,19 @@ $(VIEWS_DIR)/cfm.gds: $(VIEWS_STAMPS)/gds.hash
 	cp $(VIEWS_GDS) $@.partial
 	mv $@.partial $@
 
+# The abstract's antenna figures take the cells' gate and diffusion areas
+# from the LEFs that the flow reads.
+VIEWS_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(VIEWS_SRAMS:%=$(KIT_LIBS)/sg13g2_sram/lef/%.lef)
+# the flow's top routing layer
+VIEWS_TOP_LAYER = TopMetal1
+
 $(VIEWS_STAMPS)/layout.hash: $(VIEWS_ODB) FORCE
-	$(call views_hash,$(VIEWS_ODB) flow/scripts/views_layout.tcl)
+	$(call views_hash,$(VIEWS_ODB) flow/scripts/views_layout.tcl flow/scripts/views_antenna.tcl $(VIEWS_CELL_LEFS),$(VIEWS_TOP_LAYER))
 
 $(VIEWS_LAYOUT) &: $(VIEWS_STAMPS)/layout.hash
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/layout $(VIEWS_WORK)/logs
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_WORK)/layout \
+		VIEWS_CELL_LEFS="$(VIEWS_CELL_LEFS)" VIEWS_TOP_LAYER=$(VIEWS_TOP_LAYER) \
 		$(OPENROAD_VIEWS) -log $(VIEWS_WORK)/logs/layout.log flow/scripts/views_layout.tcl
 	mv $(VIEWS_LAYOUT:$(VIEWS_DIR)/%=$(VIEWS_WORK)/layout/%) $(VIEWS_DIR)
 

@@ -43,6 +43,8 @@ def main():
     parser.add_argument("--gds", help="layout, default: RESULTS/6_final.gds")
     parser.add_argument("--views", default=os.path.join(ROOT, "build/views"), help="hand-off views")
     parser.add_argument("--views-odb", help="database of the views, default: RESULTS/6_final.odb")
+    parser.add_argument("--cell-lefs", nargs="+", required=True, help="LEFs of the cells, for the antenna figures")
+    parser.add_argument("--top-layer", required=True, help="top routing layer, for the antenna figures")
     parser.add_argument("--output", default=os.path.join(ROOT, "build/checks/rejects"))
     arguments = parser.parse_args()
     results = os.path.abspath(arguments.results)
@@ -117,6 +119,18 @@ def main():
         "model", [python, os.path.join(SCRIPTS, "check_model.py"), "--odb", views_odb, "--views", views,
                   "--corners", "slow", "--model", f"slow={scaled}", "--output", os.path.join(output, "model")],
         "pass_out[37]", 3600, log("model"))))
+
+    # antenna figures of the abstract: one input without its port diode
+    undiode = os.path.join(output, "antenna_no_diode.odb")
+    problem = make_case(openroad(os.path.join(CASES, "antenna_no_diode.tcl")),
+                        {"CASE_INPUT": views_odb, "CASE_OUTPUT": undiode}, log("antenna_make"))
+    abstract = os.path.join(output, "antenna")
+    os.makedirs(abstract, exist_ok=True)
+    outcomes.append(("antenna-figures", problem or judge(
+        "antenna-figures", openroad(os.path.join(ROOT, "flow/scripts/views_layout.tcl")),
+        "presetn reaches no diode", 1800, log("antenna"),
+        {"VIEWS_ODB": undiode, "VIEWS_DIR": abstract, "VIEWS_CELL_LEFS": " ".join(arguments.cell_lefs),
+         "VIEWS_TOP_LAYER": arguments.top_layer})))
 
     # report
     missed = [name for name, problem in outcomes if problem]

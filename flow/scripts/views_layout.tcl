@@ -2,8 +2,10 @@
 
 read_db $::env(VIEWS_ODB)
 
-# write the abstract
+# write the abstract, with the antenna figures of its pins
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/cfm.lef
+source [file join [file dirname [info script]] views_antenna.tcl]
+cfm_annotate_lef $::env(VIEWS_DIR)/cfm.lef $::env(VIEWS_CELL_LEFS)
 
 # find cells without function
 # Fill and similar cells have supply pins only.
