@@ -21,15 +21,18 @@ place_inputs = $(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS) $(PLACE_SCRIPTS:%=flo
 cts_inputs = $(RESULTS)/3_place.odb $(FLOW_SETTINGS) $(CTS_SCRIPTS:%=flow/scripts/%.tcl)
 grt_inputs = $(RESULTS)/4_cts.odb $(FLOW_SETTINGS) $(GRT_SCRIPTS:%=flow/scripts/%.tcl)
 route_inputs = $(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)
-ECO_SCRIPTS = eco clock_balance global_route
+ECO_SCRIPTS = eco eco_route clock_balance global_route
 eco_inputs = $(RESULTS)/6_final.odb $(FLOW_SETTINGS) $(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco.mk
 eco2_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco/6_final.odb $(FLOW_SETTINGS) \
 	$(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco.mk flow/eco2.mk
 eco3_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco2/6_final.odb $(FLOW_SETTINGS) \
 	$(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco.mk flow/eco3.mk
-LAST_ECO = eco3
+eco4_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco3/6_final.odb $(FLOW_SETTINGS) \
+	$(DIODE_SCRIPTS:%=flow/scripts/%.tcl) flow/eco4.mk
+DIODE_SCRIPTS = eco_diodes eco_route sram_antenna views_antenna global_route
+LAST_ECO = eco4
 
-.PHONY: synth floorplan place cts grt route eco eco2 eco3 check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 check-floorplan clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -40,6 +43,7 @@ route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 eco2: $(STAMPS)/eco2.done
 eco3: $(STAMPS)/eco3.done
+eco4: $(STAMPS)/eco4.done
 
 # A stage reruns when the content of its inputs changes: each hash file is
 # rewritten only when the hash differs, and the stage depends on its date.
@@ -114,6 +118,22 @@ eco_from = CFM_ECO_SOURCE=$(abspath $(FLOW_BUILD))/results/ihp-sg13g2/cfm/$(1)/6
 $(eval $(call eco_round,eco,base,route))
 $(eval $(call eco_round,eco2,eco,eco))
 $(eval $(call eco_round,eco3,eco2,eco2))
+
+# antenna diodes
+# The fourth round adds an antenna diode at each SRAM input whose ratio,
+# read with the SRAM's own metal, is over the limit in flow/eco4.mk, and
+# beside the first gate of each input port whose wiring joins that gate
+# below the port's diode, and routes those nets again; it needs no
+# parasitics.
+include flow/eco4.mk
+eco4_from = CFM_ECO_SOURCE=$(abspath $(FLOW_BUILD))/results/ihp-sg13g2/cfm/eco3/6_final.odb
+$(STAMPS)/eco4.hash: $(STAMPS)/eco3.done
+$(STAMPS)/eco4.done: $(STAMPS)/eco4.hash
+	$(ORFS) FLOW_VARIANT=eco4 $(eco4_from) $(eco4_settings) clean_finish
+	$(ORFS) FLOW_VARIANT=eco4 $(eco4_from) $(eco4_settings) \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_diodes.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco4 $(eco4_from) $(eco4_settings) do-6_report do-gds
+	touch $@
 
 check-floorplan: place
 	CFM_BUILD=$(FLOW_BUILD) openroad -no_init -exit scripts/check_floorplan.tcl

@@ -23,7 +23,7 @@
 # layer than its diffusion is listed: a wire of the top on that pin's layer
 # would charge the gate before the diode joins it.
 
-# gate and diffusion areas of the cells' pins, from LEF
+# gate, diffusion and partial metal areas of the cells' pins, from LEF
 proc cfm_cell_antenna_areas { paths } {
   set areas [dict create]
   foreach path $paths {
@@ -42,16 +42,20 @@ proc cfm_cell_antenna_areas { paths } {
             set macro ""
           }
         }
-        ANTENNAGATEAREA - ANTENNADIFFAREA {
+        ANTENNAGATEAREA - ANTENNADIFFAREA - ANTENNAPARTIALMETALAREA {
           if { $pin eq "" } {
             continue
           }
-          set kind [expr { [lindex $words 0] eq "ANTENNAGATEAREA" ? "gate" : "diff" }]
+          set kind [dict get {ANTENNAGATEAREA gate ANTENNADIFFAREA diff ANTENNAPARTIALMETALAREA metal} \
+            [lindex $words 0]]
           set key [list $macro $pin $kind]
           set value [lindex $words 1]
           # one figure a pin: the largest of those given for its layers
           if { ![dict exists $areas $key] || [dict get $areas $key] < $value } {
             dict set areas $key $value
+            if { $kind eq "metal" } {
+              dict set areas [list $macro $pin metal_layer] [lindex $words 3]
+            }
           }
         }
       }
@@ -131,9 +135,10 @@ proc cfm_find { parents index } {
   return $index
 }
 
-# the pieces that the port reaches with the layers up to level made; a via
-# stands once both of its layers are made
-proc cfm_reached { pieces level } {
+# the pieces that the port reaches with the layers up to level made, or
+# those that the pieces at the indices in roots reach; a via stands once
+# both of its layers are made
+proc cfm_reached { pieces level { roots {} } } {
   set present {}
   foreach piece $pieces {
     set rects {}
@@ -171,15 +176,22 @@ proc cfm_reached { pieces level } {
       }
     }
   }
-  set roots {}
-  for { set i 0 } { $i < $count } { incr i } {
-    if { [lindex $pieces $i 0] eq "bterm" && [llength [lindex $present $i]] > 0 } {
-      lappend roots [cfm_find parent $i]
+  if { [llength $roots] == 0 } {
+    for { set i 0 } { $i < $count } { incr i } {
+      if { [lindex $pieces $i 0] eq "bterm" } {
+        lappend roots $i
+      }
+    }
+  }
+  set root_sets {}
+  foreach i $roots {
+    if { [llength [lindex $present $i]] > 0 } {
+      lappend root_sets [cfm_find parent $i]
     }
   }
   set reached {}
   for { set i 0 } { $i < $count } { incr i } {
-    if { [llength [lindex $present $i]] > 0 && [cfm_find parent $i] in $roots } {
+    if { [llength [lindex $present $i]] > 0 && [cfm_find parent $i] in $root_sets } {
       lappend reached $i
     }
   }
@@ -200,10 +212,67 @@ proc cfm_pin_antenna_lines { pin_areas } {
   return $lines
 }
 
+# what a port reaches, layer by layer from its pin's own: a dict of
+# pin_areas (metal, diff and gate, each a list of layer and area), pieces (its
+# net's), whole (how many pieces its net's whole wiring reaches), gate and
+# diff (areas reached with the whole wiring), first_gate and first_diode
+# (the lowest levels that reach a gate and a diffusion over 0.16 um2) and
+# first_gates (the gate pins reached at first_gate)
+proc cfm_port_reach { bterm areas top_level } {
+  set tech [ord::get_db_tech]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pieces [cfm_net_pieces [$bterm getNet]]
+  set pin_level $top_level
+  foreach piece $pieces {
+    if { [lindex $piece 0] eq "bterm" } {
+      foreach rect [lindex $piece 2] {
+        set pin_level [expr { min($pin_level, [lindex $rect 0]) }]
+      }
+    }
+  }
+  set pin_areas [dict create metal {} diff {} gate {}]
+  set first_gate ""
+  set first_diode ""
+  set first_gates {}
+  set gate 0.0
+  set diff 0.0
+  for { set level $pin_level } { $level <= $top_level } { incr level } {
+    set layer_name [[$tech findRoutingLayer $level] getName]
+    set gate 0.0
+    set diff 0.0
+    set metal 0.0
+    set gates {}
+    foreach index [cfm_reached $pieces $level] {
+      lassign [lindex $pieces $index] kind object rects
+      if { $kind eq "iterm" } {
+        if { [$object getIoType] eq "INPUT" && [cfm_cell_area $areas $object gate] > 0 } {
+          set gate [expr { $gate + [cfm_cell_area $areas $object gate] }]
+          lappend gates $object
+        }
+        set diff [expr { $diff + [cfm_cell_area $areas $object diff] }]
+      } elseif { $kind eq "wire" } {
+        lassign [lindex $rects 0] rect_level x0 y0 x1 y1
+        if { $rect_level == $level } {
+          set metal [expr { $metal + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu }]
+        }
+      }
+    }
+    if { $metal > 0 } { dict lappend pin_areas metal $layer_name $metal }
+    if { $diff > 0 } { dict lappend pin_areas diff $layer_name $diff }
+    if { $gate > 0 } { dict lappend pin_areas gate $layer_name $gate }
+    if { $gate > 0 && $first_gate eq "" } {
+      set first_gate $level
+      set first_gates $gates
+    }
+    if { $diff > 0.16 && $first_diode eq "" } { set first_diode $level }
+  }
+  return [dict create pin_areas $pin_areas pieces $pieces whole [llength [cfm_reached $pieces $top_level]] \
+    gate $gate diff $diff first_gate $first_gate first_diode $first_diode first_gates $first_gates]
+}
+
 proc cfm_annotate_lef { lef cell_lefs } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
   set areas [cfm_cell_antenna_areas $cell_lefs]
   set top_level [[$tech findLayer $::env(VIEWS_TOP_LAYER)] getRoutingLevel]
 
@@ -215,49 +284,11 @@ proc cfm_annotate_lef { lef cell_lefs } {
       continue
     }
     set name [$bterm getName]
-    set pieces [cfm_net_pieces [$bterm getNet]]
-    set pin_level $top_level
-    foreach piece $pieces {
-      if { [lindex $piece 0] eq "bterm" } {
-        foreach rect [lindex $piece 2] {
-          set pin_level [expr { min($pin_level, [lindex $rect 0]) }]
-        }
-      }
-    }
-    set pin_areas [dict create metal {} diff {} gate {}]
-    set first_gate ""
-    set first_diode ""
-    set gate 0.0
-    set diff 0.0
-    for { set level $pin_level } { $level <= $top_level } { incr level } {
-      set layer_name [[$tech findRoutingLayer $level] getName]
-      set gate 0.0
-      set diff 0.0
-      set metal 0.0
-      foreach index [cfm_reached $pieces $level] {
-        lassign [lindex $pieces $index] kind object rects
-        if { $kind eq "iterm" } {
-          if { [$object getIoType] eq "INPUT" } {
-            set gate [expr { $gate + [cfm_cell_area $areas $object gate] }]
-          }
-          set diff [expr { $diff + [cfm_cell_area $areas $object diff] }]
-        } elseif { $kind eq "wire" } {
-          lassign [lindex $rects 0] rect_level x0 y0 x1 y1
-          if { $rect_level == $level } {
-            set metal [expr { $metal + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu }]
-          }
-        }
-      }
-      if { $metal > 0 } { dict lappend pin_areas metal $layer_name $metal }
-      if { $diff > 0 } { dict lappend pin_areas diff $layer_name $diff }
-      if { $gate > 0 } { dict lappend pin_areas gate $layer_name $gate }
-      if { $gate > 0 && $first_gate eq "" } { set first_gate $level }
-      if { $diff > 0.16 && $first_diode eq "" } { set first_diode $level }
-    }
+    set reach [cfm_port_reach $bterm $areas $top_level]
+    dict with reach {}
     # the whole wiring, at the top routing layer
-    set reached [llength [cfm_reached $pieces $top_level]]
-    if { $reached != [llength $pieces] } {
-      lappend errors "$name does not reach [expr { [llength $pieces] - $reached }] pieces of its net"
+    if { $whole != [llength $pieces] } {
+      lappend errors "$name does not reach [expr { [llength $pieces] - $whole }] pieces of its net"
     }
     set direction [$bterm getIoType]
     if { $direction eq "INPUT" } {

@@ -1,0 +1,168 @@
+# Antenna diodes at SRAM inputs and input ports on the routed block
+#
+# Each SRAM input whose antenna ratio, read layer by layer with the SRAM's
+# own metal (sram_antenna.tcl), reaches CFM_ECO_SRAM_DIODE_RATIO gets an
+# antenna diode placed at its pin, and its net is routed again. The
+# diode, a few microns from the pin, joins the net on the lowest layers,
+# before the long wires that charge the gate. The flow's own antenna check
+# passes these nets, since it leaves out the SRAM's own metal and counts
+# diffusion on a net's whole wiring; the ratios before and after are
+# written to the round's report.
+#
+# Each input port whose wiring joins a gate on a lower layer than its port
+# diode (views_antenna.tcl) gets a second diode beside that gate, so that
+# a wire of the top on the pin's layer finds a diode there too.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(CFM_ROOT)/flow/scripts/sram_antenna.tcl
+source $::env(CFM_ROOT)/flow/scripts/eco_route.tcl
+set source_db $::env(CFM_ECO_SOURCE)
+set source_sdc [file dirname $source_db]/6_1_fill.sdc
+set report_file $::env(REPORTS_DIR)/6_0_eco.txt
+
+file copy -force $source_db $::env(RESULTS_DIR)/6_0_routed.odb
+file copy -force $source_sdc $::env(RESULTS_DIR)/6_0_routed.sdc
+load_design 6_0_routed.odb 6_0_routed.sdc
+set block [ord::get_db_block]
+
+set limit $::env(CFM_ECO_SRAM_DIODE_RATIO)
+set cell_lefs [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set top_layer $::env(MAX_ROUTING_LAYER)
+
+# the SRAM inputs at or over the limit, worst first
+proc sram_ratio_lines { ratios floor } {
+  set lines {}
+  foreach entry [lsort -real -decreasing -index 1 $ratios] {
+    lassign $entry iterm ratio layer
+    if { $ratio < $floor } {
+      break
+    }
+    lappend lines [format "  %s/%s %.1f on %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $ratio $layer]
+  }
+  return $lines
+}
+
+proc sram_report { title ratios floor } {
+  global report_file
+  set lines [sram_ratio_lines $ratios $floor]
+  set worst 0.0
+  foreach entry $ratios {
+    set worst [expr { max($worst, [lindex $entry 1]) }]
+  }
+  set text [format "%s: %d SRAM inputs, worst ratio %.1f, %d at or over %s" $title [llength $ratios] \
+    $worst [llength $lines] $floor]
+  set stream [open $report_file a]
+  foreach line [concat [list $text] $lines] {
+    puts "ECO: $line"
+    puts $stream $line
+  }
+  close $stream
+}
+
+set before [cfm_sram_input_ratios $cell_lefs $top_layer]
+sram_report "before" $before $limit
+
+# the input ports whose gate is joined below their diode, with that gate
+proc exposed_ports { cell_lefs top_layer } {
+  set areas [cfm_cell_antenna_areas $cell_lefs]
+  set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  set exposed {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set reach [cfm_port_reach $bterm $areas $top_level]
+    set first_gate [dict get $reach first_gate]
+    set first_diode [dict get $reach first_diode]
+    if { $first_gate ne "" && ($first_diode eq "" || $first_diode > $first_gate) } {
+      lappend exposed [list $bterm [lindex [dict get $reach first_gates] 0]]
+    }
+  }
+  return $exposed
+}
+
+proc port_report { title exposed } {
+  global report_file
+  set stream [open $report_file a]
+  foreach line [list "$title: [llength $exposed] input ports join a gate below their diode"] {
+    puts "ECO: $line"
+    puts $stream $line
+  }
+  foreach entry $exposed {
+    lassign $entry bterm gate
+    set line "  [$bterm getName] at [[$gate getInst] getName]/[[$gate getMTerm] getName]"
+    puts "ECO: $line"
+    puts $stream $line
+  }
+  close $stream
+}
+
+set exposed [exposed_ports $cell_lefs $top_layer]
+port_report "before" $exposed
+
+# place a diode at each pin over the limit
+# It starts just outside the SRAM's pin edge, under the pin, and the
+# detailed placement of cfm_eco_reroute takes it to the nearest free site.
+set cells_before [cfm_eco_cells]
+remove_fillers
+source $::env(CFM_ROOT)/flow/scripts/global_route.tcl
+global_route -start_incremental
+
+set master [[ord::get_db] findMaster sg13g2_antennanp]
+set added 0
+foreach entry $before {
+  lassign $entry iterm ratio layer
+  if { $ratio < $limit } {
+    continue
+  }
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set name [format "sram_diode_%s_%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  set name [string map {. _ [ _ ] _} $name]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect [$iterm getNet]
+  set x [expr { ([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2 }]
+  if { [$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax] } {
+    set y [expr { [$macro yMin] - [$master getHeight] }]
+  } else {
+    set y [$macro yMax]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr added
+}
+puts "ECO: $added SRAM input diodes added"
+
+# a second diode between each exposed port and its first gate
+# It starts midway between the port's pin and the gate's, with the left
+# bar of its pin (0.38 to 0.63 um into the cell) there, so that the wire
+# from the pin to the gate runs over it on the pin's own layer; the
+# detailed placement takes it to the nearest free site. A diode placed
+# beside the gate instead was joined by a jog on Metal3 on 10 of the 22
+# ports.
+set added 0
+foreach entry $exposed {
+  lassign $entry bterm gate
+  set name [string map {. _ [ _ ] _} "port_diode_gate_[$bterm getName]"]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect [$bterm getNet]
+  set pin [$bterm getBBox]
+  set sink [$gate getBBox]
+  set x [expr { ([$pin xMin] + [$pin xMax] + [$sink xMin] + [$sink xMax]) / 4 - [$block getDbUnitsPerMicron] / 2 }]
+  set y [expr { ([$pin yMin] + [$pin yMax] + [$sink yMin] + [$sink yMax]) / 4 - [$master getHeight] / 2 }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr added
+}
+puts "ECO: $added input port diodes added"
+global_connect
+
+# legalize, route and fill (eco_route.tcl)
+cfm_eco_reroute $cells_before
+
+set after [cfm_sram_input_ratios $cell_lefs $top_layer]
+sram_report "after" $after $limit
+port_report "after" [exposed_ports $cell_lefs $top_layer]
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
