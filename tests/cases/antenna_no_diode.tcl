@@ -1,10 +1,17 @@
 # Bad input for the abstract's antenna figures: the input presetn loses its
-# port diode (the diode's pin is taken off the net, its wiring stays).
+# antenna diodes (each diode's pin is taken off the net, its wiring stays).
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
-set diode [$block findInst port_diode_presetn]
-if { $diode eq "NULL" } {
-  error "no port diode on presetn"
+set net [[$block findBTerm presetn] getNet]
+set removed 0
+foreach iterm [$net getITerms] {
+  if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" } {
+    $iterm disconnect
+    incr removed
+  }
 }
-[$diode findITerm A] disconnect
+if { $removed == 0 } {
+  error "no antenna diode on presetn"
+}
+puts "antenna_no_diode: $removed diodes taken off presetn"
 write_db $::env(CASE_OUTPUT)
