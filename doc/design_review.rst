@@ -97,9 +97,9 @@ by their ``+test`` plusarg.
        the SRAM clock slew is held near 0.2 ns.
      - Hold in the whole sign-off runs on the ECO rounds' layouts: every
        SRAM input meets it at every corner and mode (eco-7 to eco-10 and
-       eco-13), and on eco-13 every endpoint meets it (worst +0.046 ns).
-       The SRAM clock slew is at most 0.059 ns at the slow corner on
-       eco-13, sharper than planned (``make check-clock``)
+       eco-13 and eco-14), and on eco-14 every endpoint meets it (worst
+       +0.045 ns). The SRAM clock slew is at most 0.059 ns at the slow
+       corner on eco-14, sharper than planned (``make check-clock``)
    * - 10
      - The outline was taken from the Q = 4 netlist, but Q may rise to 5 or
        6 later, which puts the start utilization at about 56 or 59%. The
@@ -162,8 +162,9 @@ by their ``+test`` plusarg.
        of buffers on every path, repeaters on the upper levels' long nets
        and its top south of the table SRAMs, and each ECO round balances
        it on sign-off's extraction.
-     - ``make check-clock`` on the final layout (eco-13): 2.487 ns and
-       0.439 ns at the slow corner, 1.271 ns and 0.308 ns at the fast
+     - ``make check-clock`` on the final layout (eco-14): 2.488 ns and
+       0.439 ns at the slow corner, 1.272 ns and 0.307 ns at the fast
+       corner.
    * - 16
      - The die is 2,570.40 / 1,717.44 = 1.4966 times as tall as wide, while
        the core is 1.5006. The requirement names the outline.
@@ -175,4 +176,4 @@ by their ``+test`` plusarg.
 The north corners of the die are about 3.4 mm of wire from the clock pin,
 and a stock tree may come close to the 2.7 ns insertion limit. The tree
 builder's tree missed it (3.140 ns on eco-10); the flow's own tree meets
-it (2.487 ns on eco-13).
+it (2.488 ns on eco-14).

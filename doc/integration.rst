@@ -97,11 +97,67 @@ rests on it. A model holds one clock-to-output value per arc, and the
 block's earliest and latest clock-to-output differ by the spread of the
 clock's early and late arrivals. The slow model carries the latest, which
 setup needs. In the fast model, where hold is judged, and in the typical
-model, each clocked output arc lies midway between the two: on eco-13 the
-fast model reads up to 31 ps (1.8%) more than the earliest clock-to-output
-and up to 31 ps (1.8%) less than the latest. Allow for the first in hold
+model, each clocked output arc lies midway between the two: on eco-14 the
+fast model's clocked outputs were moved down by up to 30.8 ps from the
+latest, so that it reads up to about 31 ps more than the earliest
+clock-to-output, and ``make check-model`` finds it within 1.98% of the
+block's latest. Allow for the first in hold
 checks at the top. The SDC files source the sign-off command's helper to
 count the port budgets from the mean clock arrival. The current views come
-from eco-13, on which the whole sign-off passes and the core clock's
+from eco-14, on which the whole sign-off passes and the core clock's
 insertion delay and skew meet the plan's 2.7 ns and 0.6 ns (see the
 README); the models carry the latencies of the tree as built.
+
+Antennas
+--------
+
+Every input has an antenna diode (``sg13g2_antennanp``, 2.02 um2 of
+diffusion) placed beside its pin. The abstract's pins carry antenna
+figures, which ``write_abstract_lef`` leaves out and
+``flow/scripts/views_antenna.tcl`` adds from the routed database: for each
+routing layer from the pin's own up to TopMetal1, the gate area
+(``ANTENNAGATEAREA``), the diffusion area (``ANTENNADIFFAREA``) and the
+block's own metal on that layer (``ANTENNAPARTIALMETALAREA``) that the pin
+reaches through the block's wiring on that layer and the layers below, as
+they stand when that layer is made. Cut areas are not given. A layer
+without a figure reaches none: a top's wire ending on an output pin is
+joined to the driver's diffusion from that layer up. The figures come from
+the cells' LEFs and the wiring alone; the 23 unused APB inputs
+(``paddr[1:0]``, ``pwdata[31:11]``) reach their diode and no gate.
+
+On 9 inputs the block's wiring joins a gate on a lower layer than any
+diode, so that a wire of the top on the pin's layer would charge that gate
+before a diode joins it. Each has a second diode between its pin and that
+gate (the fourth ECO round, ``make eco4``), which the full rows along the
+south edge pushed one or two rows off the wire. Their figures say so
+(gate area listed from the lower layer, diffusion only from the higher),
+and a checker that reads the layers sees it; OpenROAD's antenna checker
+takes the largest figure of any layer and does not. Join these pins from
+the diode's layer or above, or give the top's wire its own diode. From
+eco-14 (``make views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate reached on
+     - Diode reached on
+     - Inputs
+   * - Metal2
+     - Metal3
+     - ``feat_data[20]``, ``feat_data[25]``, ``feat_data[134]``,
+       ``paddr[6]``, ``paddr[8]``, ``paddr[10]``, ``paddr[11]``
+   * - Metal2
+     - Metal4
+     - ``feat_data[15]``
+   * - Metal3
+     - Metal4
+     - ``feat_data[19]``
+
+The SRAMs' inputs inside the block carry a diode where their wiring with
+the SRAM's own metal reached a ratio of 150 (31 inputs); a reading of the
+kit's antenna deck that counts a diffusion only from the layer that joins
+it finds no gate of the block over its limits (``runs/antenna_diodes.rst``).
+
+In an array, each ``pass_in`` abuts a neighbour's ``pass_out`` with no wire
+of the top between them; the two pins' partial metal areas are then the
+wire that the gate sees on each layer.

@@ -551,3 +551,12 @@ is kept beside this table.
      - 0
      - 1.444
      - The core clock's own tree
+   * - eco-14
+     - fourth ECO round on eco-13 (flow/eco4.mk): 31 diodes at SRAM inputs and 22 at input ports, 275 nets routed again, fill, GDS; whole sign-off (PASS); stricter antenna reading: no item
+     - +0.40 (flow); +0.275 (sign-off)
+     - 0 (flow)
+     - +0.065 (flow); +0.045 (sign-off)
+     -
+     - 0
+     - 1.4445
+     - Antenna diodes at SRAM inputs and input ports (eco-14)

@@ -417,3 +417,33 @@ model up to 3.05% below it (the track outputs); with the typical model
 centred like the fast one (``VIEWS_CENTRED`` in ``flow/views.mk``) it
 passes at every corner: worst 2.51% (slow), 1.65% (typical) and 1.97%
 (fast). ``make check-rejects`` passed on eco-13's database and views.
+
+Fourth ECO round: antenna diodes
+--------------------------------
+
+A whole run (``taskset -c 0-7 signoff run signoff/cfm.toml --record -j 8
+-D results=build/flow/results/ihp-sg13g2/cfm/eco4 --out
+build/signoff/cfm-eco14``) judged the fourth ECO round (eco-14; see
+``runs/antenna_diodes.rst``), built by the flow of commit ``2de9758``:
+eco-13 with 53 antenna diodes added and 275 nets routed again. It took 44
+minutes on 8 cores, rewrote ``runs/signoff.csv`` and ended in::
+
+    SIGNOFF PASS cfm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+- setup +0.275 ns at the slow corner; the shift mode +13.278 ns;
+- hold +0.045 ns at the fast corner in the shift mode and +0.066 ns in
+  the functional mode;
+- no pin over its slew or capacitance limit; the closest are
+  ``u_store2.u_sram_hi.u_macro/A_DOUT[62]`` at 54.02 fF against 64 fF,
+  ``u_store2.u_sram_lo.u_macro/A_WEN`` at 0.2841 ns against 0.476 ns
+  (typical corner) and ``_113366_/A`` at 2.466 ns against 2.507 ns (slow
+  corner);
+- clock slew at the register clock pins 80.3 ps; sign-off's clock skew
+  0.430 ns; the port registers of ``clk_core`` within 0.281 ns of their
+  mean (limit 0.5 ns);
+- DRC and LVS clean, with the SRAMs as black boxes and density not
+  checked; antenna check passed;
+- 66,309 placed cells, 1.4445 mm2; 128.5 mW on the workload (46.3 mW in
+  the clock network); IR drop 0.162% (1.94 mV) on VSS and 0.090% (1.08 mV)
+  on VDD.
+
