@@ -193,9 +193,11 @@ check-outline: floorplan
 check-tm2:
 	$(RUN_CHECK) --timeout 1200 tm2 $(PYTHON_EXE) scripts/check_tm2.py $(CHECK_GDS)
 
+# The delivered SDC's case reads the views' settings from the environment.
 check-rejects: place views
-	$(RUN_CHECK) --timeout 7200 rejects python3 scripts/check_rejects.py --gds $(CHECK_GDS) \
-		--views $(VIEWS_DIR) --views-odb $(VIEWS_ODB) --cell-lefs $(VIEWS_CELL_LEFS) --top-layer $(VIEWS_TOP_LAYER)
+	env -u CFM_TEST_FREE $(views_sdc_env) $(RUN_CHECK) --timeout 7200 rejects python3 scripts/check_rejects.py \
+		--gds $(CHECK_GDS) --views $(VIEWS_DIR) --views-odb $(VIEWS_ODB) --cell-lefs $(VIEWS_CELL_LEFS) \
+		--top-layer $(VIEWS_TOP_LAYER) --sdc-expect $(VIEWS_WORK)/sdc/func_project.txt
 
 # whole sign-off
 # It rebuilds the layout through the last ECO round, runs every check of the

@@ -93,12 +93,26 @@ $(VIEWS_LAYOUT) &: $(VIEWS_STAMPS)/layout.hash
 	mv $(VIEWS_LAYOUT:$(VIEWS_DIR)/%=$(VIEWS_WORK)/layout/%) $(VIEWS_DIR)
 
 # constraints
-$(VIEWS_SDCS:$(VIEWS_DIR)/cfm_%.sdc=$(VIEWS_STAMPS)/sdc_%.hash): $(VIEWS_STAMPS)/sdc_%.hash: FORCE
-	$(call views_hash,constraints/cfm_$*.sdc)
+# The delivered SDC of each mode names the reference pins that the sign-off
+# command's helper chose on this layout with all three corners loaded, in
+# place of the helper (flow/scripts/views_sdc.tcl). A second session reads
+# it with no helper in reach, and the worst port slacks of both, at every
+# corner, must be the same.
+views_sdc_env = VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	$(foreach c,$(VIEWS_CORNERS),VIEWS_LIBERTY_$(c)="$(VIEWS_LIBERTY_$(c))" VIEWS_SPEF_$(c)=$(VIEWS_DIR)/cfm_$(c).spef)
+
+$(VIEWS_SDCS:$(VIEWS_DIR)/cfm_%.sdc=$(VIEWS_STAMPS)/sdc_%.hash): $(VIEWS_STAMPS)/sdc_%.hash: $(VIEWS_SPEFS) FORCE
+	$(call views_hash,$(VIEWS_ODB) $(VIEWS_SPEFS) constraints/cfm_$*.sdc flow/scripts/views_sdc.tcl \
+		$(foreach c,$(VIEWS_CORNERS),$(VIEWS_LIBERTY_$(c))))
 
 $(VIEWS_SDCS): $(VIEWS_DIR)/cfm_%.sdc: $(VIEWS_STAMPS)/sdc_%.hash
-	@mkdir -p $(@D)
-	cp constraints/cfm_$*.sdc $@
+	@mkdir -p $(@D) $(VIEWS_WORK)/logs $(VIEWS_WORK)/sdc
+	$(views_sdc_env) VIEWS_SDC_IN=constraints/cfm_$*.sdc VIEWS_SDC_OUT=$@.partial \
+		VIEWS_SDC_SLACKS=$(VIEWS_WORK)/sdc/$*_project.txt \
+		$(OPENROAD_VIEWS) -log $(VIEWS_WORK)/logs/sdc_$*.log flow/scripts/views_sdc.tcl
+	$(views_sdc_env) VIEWS_SDC_CHECK=$@.partial VIEWS_SDC_EXPECT=$(VIEWS_WORK)/sdc/$*_project.txt \
+		$(OPENROAD_VIEWS) -log $(VIEWS_WORK)/logs/sdc_$*_check.log flow/scripts/views_sdc.tcl
+	mv $@.partial $@
 
 # The models are written from the functional constraints without drivers,
 # because write_timing_model counts the clock port's driving cell into every

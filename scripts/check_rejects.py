@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--views-odb", help="database of the views, default: RESULTS/6_final.odb")
     parser.add_argument("--cell-lefs", nargs="+", required=True, help="LEFs of the cells, for the antenna figures")
     parser.add_argument("--top-layer", required=True, help="top routing layer, for the antenna figures")
+    parser.add_argument("--sdc-expect", required=True,
+                        help="port slacks of the project's functional SDC, for the delivered SDC's check")
     parser.add_argument("--output", default=os.path.join(ROOT, "build/checks/rejects"))
     arguments = parser.parse_args()
     results = os.path.abspath(arguments.results)
@@ -131,6 +133,15 @@ def main():
         "presetn reaches no diode", 1800, log("antenna"),
         {"VIEWS_ODB": undiode, "VIEWS_DIR": abstract, "VIEWS_CELL_LEFS": " ".join(arguments.cell_lefs),
          "VIEWS_TOP_LAYER": arguments.top_layer})))
+
+    # delivered SDC: the core clock's budgets from another register
+    moved = os.path.join(output, "sdc_moved_reference.sdc")
+    problem = make_case([python, os.path.join(CASES, "sdc_moved_reference.py"), os.path.join(views, "cfm_func.sdc"),
+                         moved], {}, log("sdc_make"))
+    outcomes.append(("views-sdc", problem or judge(
+        "views-sdc", openroad(os.path.join(ROOT, "flow/scripts/views_sdc.tcl")),
+        "port slacks differ", 1800, log("sdc"),
+        {"VIEWS_ODB": views_odb, "VIEWS_SDC_CHECK": moved, "VIEWS_SDC_EXPECT": arguments.sdc_expect})))
 
     # report
     missed = [name for name, problem in outcomes if problem]
