@@ -18,7 +18,12 @@ Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the block's registers,
-through ``at_mean_arrival`` of the sign-off library. Minimum delays are 0 ns.
+through ``at_mean_arrival`` of the sign-off library, which names the
+register clock pin nearest the mean as the delay's ``-reference_pin``.
+Minimum delays are 0 ns. The SDC delivered with the views (``make views``)
+names the pins that it chose on the final layout instead and sources
+nothing, so that it reads without the sign-off command
+(``flow/scripts/views_sdc.tcl``).
 
 .. list-table::
    :header-rows: 1

@@ -102,8 +102,17 @@ fast model's clocked outputs were moved down by up to 30.8 ps from the
 latest, so that it reads up to about 31 ps more than the earliest
 clock-to-output, and ``make check-model`` finds it within 1.98% of the
 block's latest. Allow for the first in hold
-checks at the top. The SDC files source the sign-off command's helper to
-count the port budgets from the mean clock arrival. The current views come
+checks at the top. The delivered SDC files count the port budgets from
+the mean clock arrival, as the project's do through the sign-off command's
+helper: each names, as ``-reference_pin``, the register clock pin that the
+helper chose on the final layout with the three corners loaded (on eco-14
+``u_engine3.g_lane[1].u_sad.difference_q[34]$_DFF_PN0_/CLK`` for
+``clk_core``, within 2 ps of the mean at every corner, and
+``u_apb.prdata[3]$_DFFE_PN0P_/CLK`` for ``pclk``, within 0.3 ps), sets the
+clocks propagated and sources nothing. ``make views`` reads each again in
+a session without the helper and requires the worst setup and hold slack
+from the inputs and to the outputs at every corner to equal the project
+SDC's. The current views come
 from eco-14, on which the whole sign-off passes and the core clock's
 insertion delay and skew meet the plan's 2.7 ns and 0.6 ns (see the
 README); the models carry the latencies of the tree as built.

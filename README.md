@@ -167,7 +167,7 @@ Closed:
   input gates at 201 to 235 against 200 on eco-13 and none on eco-14
   (`runs/antenna_diodes.rst`).
 - The project's own checks, each seen to fail on the bad input that
-  `make check-rejects` builds (run on commit `ccf592a` against eco-14's
+  `make check-rejects` builds (run on commit `412ecbf` against eco-14's
   database and views). On eco-14's database the pin match, the scan shift
   through all eight chains, the four-state simulation, the clock check
   (insertion delay and skew, both modes, slow and fast corners), the
@@ -184,7 +184,12 @@ Closed:
   own metal that each pin reaches as each layer is made,
   `flow/scripts/views_antenna.tcl`); writing them fails where a pin does
   not reach its whole net, an input has no port diode or an output no
-  driver (`doc/integration.rst`, section Antennas). A Liberty arc holds
+  driver (`doc/integration.rst`, section Antennas). The delivered SDC of
+  each mode names the register clock pins that the sign-off command's
+  helper chose as the budgets' reference on eco-14, in place of the
+  helper, so that it reads without that command; `make views` reads it
+  again without the helper and requires the same worst port slacks at
+  every corner (`flow/scripts/views_sdc.tcl`). A Liberty arc holds
   one clock-to-output value and `write_timing_model` writes the latest;
   at the typical and fast corners, where the latest was up to 3.1% and
   3.6% above the earliest, each clocked output arc is moved midway between
@@ -215,5 +220,3 @@ Open:
   the outline check's 0.5% (design review, row 16).
 - The six surviving mutants change no port. Each is explained in
   `runs/mutants.rst`.
-- The delivered SDC sources the sign-off command's helper for the port
-  budgets, which a chip team without that command cannot read.
