@@ -96,6 +96,15 @@ procedure (``flow/scripts/eco_route.tcl``). Three versions were run, 10 to
      - 9
      - no item (14 min 7 s)
 
+A fourth version, run in a scratch flow variant from copies of the two
+scripts and not kept, put the second diode on the gate's own site and
+moved the gate two rows away: 359 nets were routed again and 9 ports were
+still exposed, six of them ports that had been clean on eco-13, whose
+nets the round had routed again beside the moved cells (``feat_data[8]``,
+``[12]``, ``[22]``, ``pass_in[55]``, ``[59]`` and ``[67]``). The router
+takes no layer order into account, so placing the diodes does not settle
+it.
+
 Each route converged to no violation, and ``check_antennas`` found none
 after it. With the midway start, the nine diodes still land one or two
 rows off the wire, since the rows along the south edge are full (pins at
