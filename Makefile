@@ -12,10 +12,10 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_SETTINGS = flow/config.mk constraints/cfm_func.sdc
 synth_inputs = $(RTL_FILES) $(FLOW_SETTINGS)
-FLOORPLAN_SCRIPTS = floorplan floorplan_plan make_tracks fastroute scan_replace pins macro_place cut_rows pdn check_supplies
+FLOORPLAN_SCRIPTS = floorplan floorplan_plan make_tracks fastroute scan_replace pins macro_place cut_rows port_cells pdn check_supplies
 PLACE_SCRIPTS = floorplan_plan scan_stitch check_placed
 CTS_SCRIPTS = clock_tree clock_trunk clock_gate_split clock_repair
-GRT_SCRIPTS = global_route_setup port_diodes global_route route_repair
+GRT_SCRIPTS = global_route_setup global_route route_repair
 floorplan_inputs = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS:%=flow/scripts/%.tcl)
 place_inputs = $(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS) $(PLACE_SCRIPTS:%=flow/scripts/%.tcl)
 cts_inputs = $(RESULTS)/3_place.odb $(FLOW_SETTINGS) $(CTS_SCRIPTS:%=flow/scripts/%.tcl)
@@ -199,17 +199,38 @@ check-rejects: place views
 		--gds $(CHECK_GDS) --views $(VIEWS_DIR) --views-odb $(VIEWS_ODB) --cell-lefs $(VIEWS_CELL_LEFS) \
 		--top-layer $(VIEWS_TOP_LAYER) --sdc-expect $(VIEWS_WORK)/sdc/func_project.txt
 
+# clock insertion delay and skew at each stage
+# The tree and global route stages are read on the placement estimate, the
+# routed stages on sign-off's extraction where an ECO round asked for it,
+# and on the flow's own extraction beside the database otherwise.
+ECO_DIR = $(FLOW_BUILD)/results/ihp-sg13g2/cfm
+stage_spefs = :$(FLOW_BUILD)/parasitics/$(1)/parasitics/slow_1p08V_125C.spef:$(FLOW_BUILD)/parasitics/$(1)/parasitics/fast_1p32V_m40C.spef
+CLOCK_STAGES = cts=$(RESULTS)/4_cts.odb grt=$(RESULTS)/5_1_grt.odb \
+	route=$(RESULTS)/6_final.odb$(call stage_spefs,base) \
+	eco=$(ECO_DIR)/eco/6_final.odb$(call stage_spefs,eco) \
+	eco2=$(ECO_DIR)/eco2/6_final.odb$(call stage_spefs,eco2) \
+	eco3=$(ECO_DIR)/eco3/6_final.odb eco4=$(ECO_DIR)/eco4/6_final.odb
+
+.PHONY: clock-stages
+clock-stages:
+	$(RUN_CHECK) --timeout 5400 clock-stages python3 scripts/clock_stages.py --flow-build $(FLOW_BUILD) \
+		--stages $(CLOCK_STAGES)
+
 # whole sign-off
-# It rebuilds the layout through the last ECO round, runs every check of the
-# sign-off command on the last round's database, then the project's own
-# checks.
+# It rebuilds the layout through the last ECO round and the hand-off views,
+# runs every check of the sign-off command on the last round's database and
+# records its figures in runs/signoff.csv, then runs the project's own
+# checks side by side.
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/$(LAST_ECO)
+OWN_CHECKS = check-pins check-scan check-xsim check-clock check-outline check-floorplan check-tm2 \
+	check-model check-rejects clock-stages
 
 .PHONY: signoff
 signoff: $(LAST_ECO)
-	$(SIGNOFF) -j 8 -D results=$(ECO_RESULTS) --out build/signoff/cfm ; \
-	status=$$? ; \
-	$(MAKE) -k check-pins check-scan check-xsim check-clock check-outline check-tm2 check-model \
+	status=0 ; \
+	$(MAKE) views || status=1 ; \
+	$(SIGNOFF) -j 8 --record -D results=$(ECO_RESULTS) --out build/signoff/cfm || status=1 ; \
+	$(MAKE) -k -j 4 $(OWN_CHECKS) \
 		CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_GDS=$(ECO_RESULTS)/6_final.gds || status=1 ; \
 	exit $$status
 

@@ -46,7 +46,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
 # floorplan.tcl derives the core from the synthesized netlist's area, and
-# the die adds a margin of one row and ten sites that holds the outer rails.
+# the die adds a margin of one row north and south and six sites east and
+# west (floorplan_plan.tcl), which makes the die 1.5 times as tall as wide.
 export FLOORPLAN_UTILIZATION = 0.53
 export FLOORPLAN_ASPECT = 1.5
 # The core was fixed at RTL freeze, in um, from the frozen netlist at 53%.
@@ -55,6 +56,11 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
+# Each input's antenna diode and buffer are fixed at its pin before
+# placement (port_cells.tcl), and the placement step buffers the outputs
+# only.
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/port_cells.tcl
+export BUFFER_PORTS_ARGS = -outputs
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 # ABC leaves about one buffer for each logic cell (44,731), which the
@@ -104,7 +110,7 @@ export CFM_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
 # global route
-# The port diodes are placed first. The layer adjustments, the clock layers
+# The layer adjustments, the clock layers
 # and the Metal4 blockages over the SRAMs are set in global_route.tcl, which
 # the placer never reads.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_setup.tcl

@@ -5,6 +5,9 @@ set target_utilization 0.53
 set utilization_tolerance 0.005
 set target_aspect 1.5
 set aspect_tolerance 0.005
+# The chip reserves a rectangle 1.5 times as tall as wide for each copy, so
+# the die's width must be its height over 1.5 within one site.
+set site_width 0.48
 
 proc fail { reason } {
   puts "CHECK FAIL $::check: $reason"
@@ -96,11 +99,16 @@ if { abs($utilization - $target_utilization) > $utilization_tolerance } {
   lappend misses [format "utilization %.2f%% is not within %.1f points of %.0f%%" \
     [expr { 100 * $utilization }] [expr { 100 * $utilization_tolerance }] [expr { 100 * $target_utilization }]]
 }
-foreach { what aspect } [list core $core_aspect die $die_aspect] {
-  if { abs($aspect / $target_aspect - 1.0) > $aspect_tolerance } {
-    lappend misses [format "%s height over width %.4f is not within %.1f%% of %.1f" \
-      $what $aspect [expr { 100 * $aspect_tolerance }] $target_aspect]
-  }
+if { abs($core_aspect / $target_aspect - 1.0) > $aspect_tolerance } {
+  lappend misses [format "core height over width %.4f is not within %.1f%% of %.1f" \
+    $core_aspect [expr { 100 * $aspect_tolerance }] $target_aspect]
+}
+set die_width_wanted [expr { $die_height / $target_aspect }]
+puts [format "outline: die width %.2f um against %.2f um (height over %.1f) +- %.2f um" \
+  $die_width $die_width_wanted $target_aspect $site_width]
+if { abs($die_width - $die_width_wanted) > $site_width + 1e-6 } {
+  lappend misses [format "die width %.2f um is not within one site (%.2f um) of its height over %.1f, %.2f um" \
+    $die_width $site_width $target_aspect $die_width_wanted]
 }
 if { [llength $misses] } {
   fail [join $misses "; "]

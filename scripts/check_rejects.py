@@ -82,6 +82,14 @@ def main():
     outcomes.append(("outline", problem or judge("outline", openroad(os.path.join(SCRIPTS, "check_outline.tcl")),
                                                  "utilization", 600, log("outline"), {"CHECK_ODB": crowded})))
 
+    # outline: a die eight sites wider than its height over 1.5
+    wide = os.path.join(output, "outline_wide_die.odb")
+    problem = make_case(openroad(os.path.join(CASES, "outline_wide_die.tcl")),
+                        {"CASE_INPUT": floorplan, "CASE_OUTPUT": wide}, log("outline_die_make"))
+    outcomes.append(("outline-die", problem or judge(
+        "outline", openroad(os.path.join(SCRIPTS, "check_outline.tcl")),
+        "die width", 600, log("outline_die"), {"CHECK_ODB": wide})))
+
     # scan: one chain cut in the database
     cut = os.path.join(output, "scan_cut.odb")
     problem = make_case(openroad(os.path.join(CASES, "scan_cut.tcl")),

@@ -402,6 +402,11 @@ proc size_to_extracted_load { } {
           set choice $stem[lindex $sizes end]
         }
       }
+      # an input port's buffer is fixed at its pin and kept as it is
+      if { [[ord::get_db_block] findInst [get_full_name $inst]] ne "NULL"
+           && [[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch] } {
+        set choice ""
+      }
       if { $choice ne "" } {
         replace_cell [get_full_name $inst] $choice
         incr sized

@@ -1,17 +1,19 @@
-# Antenna diodes at SRAM inputs and input ports on the routed block
+# Antenna diodes at SRAM inputs on the routed block
 #
-# Each SRAM input whose antenna ratio, read layer by layer with the SRAM's
-# own metal (sram_antenna.tcl), reaches CFM_ECO_SRAM_DIODE_RATIO gets an
-# antenna diode placed at its pin, and its net is routed again. The
+# Each SRAM input whose antenna ratio, read layer by layer with the
+# project's estimate of the SRAM's own metal (sram_antenna.tcl), reaches
+# CFM_ECO_SRAM_DIODE_RATIO gets an antenna diode placed at its pin, and its
+# net is routed again. The
 # diode, a few microns from the pin, joins the net on the lowest layers,
 # before the long wires that charge the gate. The flow's own antenna check
 # passes these nets, since it leaves out the SRAM's own metal and counts
 # diffusion on a net's whole wiring; the ratios before and after are
-# written to the round's report.
+# written to the round's report. The diodes are a design margin resting on
+# that estimate.
 #
-# Each input port whose wiring joins a gate on a lower layer than its port
-# diode (views_antenna.tcl) gets a second diode beside that gate, so that
-# a wire of the top on the pin's layer finds a diode there too.
+# The input ports' diodes stand at their pins from the floorplan on
+# (port_cells.tcl). The round reports every input port whose wiring joins a
+# gate on a lower layer than its diode (views_antenna.tcl), and adds none.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(CFM_ROOT)/flow/scripts/sram_antenna.tcl
@@ -97,8 +99,7 @@ proc port_report { title exposed } {
   close $stream
 }
 
-set exposed [exposed_ports $cell_lefs $top_layer]
-port_report "before" $exposed
+port_report "before" [exposed_ports $cell_lefs $top_layer]
 
 # place a diode at each pin over the limit
 # It starts just outside the SRAM's pin edge, under the pin, and the
@@ -133,28 +134,6 @@ foreach entry $before {
 }
 puts "ECO: $added SRAM input diodes added"
 
-# a second diode between each exposed port and its first gate
-# It starts midway between the port's pin and the gate's, with the left
-# bar of its pin (0.38 to 0.63 um into the cell) there, so that the wire
-# from the pin to the gate runs over it on the pin's own layer; the
-# detailed placement takes it to the nearest free site. A diode placed
-# beside the gate instead was joined by a jog on Metal3 on 10 of the 22
-# ports.
-set added 0
-foreach entry $exposed {
-  lassign $entry bterm gate
-  set name [string map {. _ [ _ ] _} "port_diode_gate_[$bterm getName]"]
-  set inst [odb::dbInst_create $block $master $name]
-  [$inst findITerm A] connect [$bterm getNet]
-  set pin [$bterm getBBox]
-  set sink [$gate getBBox]
-  set x [expr { ([$pin xMin] + [$pin xMax] + [$sink xMin] + [$sink xMax]) / 4 - [$block getDbUnitsPerMicron] / 2 }]
-  set y [expr { ([$pin yMin] + [$pin yMax] + [$sink yMin] + [$sink yMax]) / 4 - [$master getHeight] / 2 }]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr added
-}
-puts "ECO: $added input port diodes added"
 global_connect
 
 # legalize, route and fill (eco_route.tcl)

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 # derive the core from the target utilization, or take the frozen outline
-# The die adds a margin of one row and ten sites on every side.
+# The die adds the margins of floorplan_plan.tcl on every side.
 set utilization $::env(FLOORPLAN_UTILIZATION)
 set aspect $::env(FLOORPLAN_ASPECT)
 if { [env_var_exists_and_non_empty CFM_OUTLINE] } {

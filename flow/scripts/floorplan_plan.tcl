@@ -7,10 +7,17 @@ namespace eval ::cfm {
   variable horizontal_pitch 0.42
   variable vertical_pitch 0.48
 
-  # margin between the core and the die edge, one row and ten sites, which
-  # keeps the outer rails and their vias inside the die
-  variable margin_x 4.8
+  # margin between the core and the die edge: one row north and south,
+  # which keeps the outer rails and their vias inside the die, and six sites
+  # east and west, which makes the frozen core's die 1,713.60 x 2,570.40 um,
+  # 1.5 times as tall as wide
+  variable margin_x 2.88
   variable margin_y 3.78
+
+  # input port cells (port_cells.tcl): each input's diode and buffer stand
+  # at its pin; a south pin's in the rows nearest the edge
+  variable port_buffer sg13g2_buf_2
+  variable port_rows 3
 
   # channels and keep-outs in um
   # The memory column fills the core's height, so its five channels share

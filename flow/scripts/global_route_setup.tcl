@@ -1,4 +1,3 @@
 # Global route setup
 
-source $::env(CFM_ROOT)/flow/scripts/port_diodes.tcl
 source $::env(CFM_ROOT)/flow/scripts/global_route.tcl

@@ -19,16 +19,23 @@ proc ports_matching { pattern } {
   return [lsort -dictionary $names]
 }
 
-# spread a list of south pins over an x range on Metal2 tracks
-proc place_south { names left right } {
-  set count [llength $names]
-  set step [expr { ($right - $left) / max($count - 1, 1) }]
-  set step [expr { max(floor($step / $::cfm::vertical_pitch), 1) * $::cfm::vertical_pitch }]
+# place a list of south pins from x = left eastward at a pitch on Metal2
+# tracks, ending west of right
+# Each interface has its own pitch. At each input pin stand the pin's diode
+# and buffer (port_cells.tcl): the diodes, 1.44 um wide, side by side in the
+# row nearest the edge, and the buffers, 2.4 um wide, alternately in the two
+# rows above, so that 1.44 um is the smallest pitch.
+proc place_south { names left pitch right } {
   set x [::cfm::on_grid $left $::cfm::vertical_pitch]
+  set last [expr { $x + ([llength $names] - 1) * $pitch }]
+  if { $last > $right } {
+    utl::error FLW 908 "[llength $names] pins from [lindex $names 0] at $pitch um reach\
+      [format %.2f $last] um, past [format %.2f $right] um"
+  }
   foreach name $names {
     place_pin -pin_name $name -layer Metal2 -location [list $x 0.0] -pin_size {0.2 1.0} \
       -force_to_die_boundary
-    set x [expr { $x + $step }]
+    set x [expr { $x + $pitch }]
   }
 }
 
@@ -60,17 +67,17 @@ puts [format "Pins: pass-through band %.2f to %.2f um" [lindex $offsets 0] [lind
 set middle [::cfm::on_grid [expr { $die_width / 2 }] $::cfm::vertical_pitch]
 set logic_left [expr { $core_left + [::cfm::strip_width] + $::cfm::halo }]
 place_south [concat [ports_matching scan_en] [ports_matching test_mode] [ports_matching scan_in*] \
-  [ports_matching scan_out*]] [expr { $logic_left + 5.0 }] [expr { $middle - 10.0 }]
+  [ports_matching scan_out*]] [expr { $logic_left + 5.0 }] 2.40 [expr { $middle - 10.0 }]
 place_pin -pin_name clk_core -layer Metal2 -location [list $middle 0.0] -pin_size {0.2 1.0} \
   -force_to_die_boundary
-place_south {rst_core_n pclk presetn} [expr { $middle + 10.0 }] [expr { $middle + 20.0 }]
+place_south {rst_core_n pclk presetn} [expr { $middle + 10.0 }] 4.80 [expr { $middle + 20.0 }]
 place_south [concat [ports_matching feat_valid] [ports_matching feat_data*] [ports_matching feat_ready]] \
-  [expr { $middle + 30.0 }] [expr { $middle + 250.0 }]
+  [expr { $middle + 30.0 }] 1.44 [expr { $middle + 250.0 }]
 place_south [concat [ports_matching psel] [ports_matching penable] [ports_matching pwrite] \
   [ports_matching paddr*] [ports_matching pwdata*] [ports_matching prdata*] [ports_matching pready] \
-  [ports_matching pslverr]] [expr { $middle + 270.0 }] [expr { $middle + 420.0 }]
+  [ports_matching pslverr]] [expr { $middle + 270.0 }] 1.44 [expr { $middle + 420.0 }]
 place_south [concat [ports_matching trk_tvalid] [ports_matching trk_tlast] [ports_matching trk_tready] \
-  [ports_matching trk_tdata*]] [expr { $middle + 450.0 }] [expr { $die_width - 20.0 }]
+  [ports_matching trk_tdata*]] [expr { $middle + 450.0 }] 4.32 [expr { $die_width - 20.0 }]
 
 # every signal port must have a place
 foreach bterm [$block getBTerms] {

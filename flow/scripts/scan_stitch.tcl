@@ -50,9 +50,10 @@ proc scan_input_net { name } {
     set net [odb::dbNet_create $block "${name}_net"]
     $bterm connect $net
   }
+  # the port's antenna diode is not a load
   set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
       lappend loads $iterm
     }
   }

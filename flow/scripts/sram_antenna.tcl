@@ -1,15 +1,12 @@
 # Antenna ratios of the SRAMs' inputs, layer by layer
 #
-# The flow's antenna check reads an SRAM input's gate area from the SRAM's
-# LEF, but not the metal that the SRAM's own wiring adds to that gate
-# (ANTENNAPARTIALMETALAREA, 8.9 um2 on Metal2 for an address pin, a ratio
-# of 44 on its own). The kit's antenna deck counts a driver's diffusion
-# even where only a higher metal joins it to the gate. On eco-13 a reading
-# of the deck that counts a diffusion only from the layer that joins it
-# found six SRAM inputs over the cumulative ratio of 200 (201 to 235) on
-# Metal2 to Metal4, on long wires whose driver joined on a higher layer.
+# The flow's antenna check, like sign-off's, reads an SRAM input's gate
+# area from the SRAM's LEF, but not the metal that the SRAM's own wiring
+# adds to that gate (ANTENNAPARTIALMETALAREA, 8.9 um2 on Metal2 for an
+# address pin, a ratio of 44 on its own). This is the project's own
+# estimate of the ratio with that metal, and not a sign-off check.
 #
-# This reads each SRAM input's net as that reading does: for each routing
+# It reads each SRAM input's net for each routing
 # layer, the metal on that layer that reaches the pin through that layer
 # and the ones below (the SRAM's own partial metal included), over the gate
 # area that it reaches, counted as nothing once a diffusion over 0.16 um2

@@ -19,9 +19,9 @@
 # they are made: each pin must reach every piece of its net (wires, vias
 # and cell pins) with the block's whole wiring, every input pin a port diode
 # (a diffusion over 0.16 um2), and every output pin a driver's diffusion.
-# Unused inputs reach the diode alone. An input pin whose gate is reached on a lower
-# layer than its diffusion is listed: a wire of the top on that pin's layer
-# would charge the gate before the diode joins it.
+# Unused inputs reach the diode alone. An input pin whose gate is reached on
+# a lower layer than its diffusion fails too: a wire of the top on that
+# pin's layer would charge the gate before the diode joins it.
 
 # gate, diffusion and partial metal areas of the cells' pins, from LEF
 proc cfm_cell_antenna_areas { paths } {
@@ -297,6 +297,7 @@ proc cfm_annotate_lef { lef cell_lefs } {
       } elseif { $first_gate ne "" && $first_diode > $first_gate } {
         lappend exposed "$name (gate on [[$tech findRoutingLayer $first_gate] getName],\
           diode on [[$tech findRoutingLayer $first_diode] getName])"
+        lappend errors "$name reaches a gate on a lower layer than its diode"
       }
     } elseif { $diff <= 0 } {
       lappend errors "$name reaches no driver"
