@@ -233,10 +233,12 @@ proc cfm_tree_buffer { master name items driver_net { place {} } } {
   return [cfm_tree_item [$inst findITerm A]]
 }
 
+# the pins that a clock net drives, but the port's antenna diode, which
+# stays on the port's net
 proc cfm_tree_loads { net } {
   set items {}
   foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
+    if { ![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
       lappend items [cfm_tree_item $iterm]
     }
   }
