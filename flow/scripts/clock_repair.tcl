@@ -1,5 +1,23 @@
 # Timing repair on the built tree
 
+# join the clock ports' diodes
+# They stand at their pins from the floorplan on, off the net, so that the
+# tree builders leave them there.
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set diode [$block findInst "port_diode_[string map {[ _ ] _} [$bterm getName]]"]
+    if { $diode eq "NULL" } {
+      utl::error FLW 914 "Clock port [$bterm getName] has no diode"
+    }
+    $diode setDoNotTouch 0
+    [$diode findITerm A] connect [$bterm getNet]
+    $diode setDoNotTouch 1
+    puts "Clock ports: [$diode getName] joins [[$bterm getNet] getName]"
+  }
+}
+
 set report_file $::env(REPORTS_DIR)/4_clock_tree.txt
 set report [open $report_file w]
 close $report

@@ -138,13 +138,21 @@ proc port_cells { bterm } {
     $bterm connect $net
   }
   set diode [odb::dbInst_create $block $diode_master "port_diode_$tag"]
-  [$diode findITerm A] connect $net
   lappend kept_insts $diode
   incr diodes
+
+  # A clock port's diode joins its net once the tree is built
+  # (clock_repair.tcl), since the tree builder takes every load of the
+  # clock's net, and its first buffer is the tree's.
+  if { $name in $clock_ports } {
+    return [list $diode]
+  }
+  [$diode findITerm A] connect $net
+
+  # An input that the RTL leaves unused gets a buffer only if scan
+  # stitching will load it.
   set loads [llength [$net getITerms]]
-  # A clock port's first buffer is its tree's; an input that the RTL leaves
-  # unused gets a buffer only if scan stitching will load it.
-  if { $name in $clock_ports || ($loads == 1 && ![string match scan_in* $name]) } {
+  if { $loads == 1 && ![string match scan_in* $name] } {
     return [list $diode]
   }
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$tag"]
