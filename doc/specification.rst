@@ -284,30 +284,119 @@ Clock tree
 ~~~~~~~~~~
 
 The north corners of the die are about 3.4 mm of wire from the clock pin.
-The core clock's tree is built by the flow itself, so that every register
-has the same number of buffers above it. A buffer beside the pin drives
-the tree's top, which stands at the core's middle width just south of the
-table SRAMs. The top's four branches serve the memory column's lower and
-upper halves and the open core's, each level below cuts its region into
-four parts with equal numbers of sinks, and the long nets of the upper
-levels carry repeaters, the same number on every branch of a level. The
-kit's fanout limit of 8 binds every net of the tree. No net below the top
-joins two channels of the memory column across an SRAM. The APB clock's
-tree is left to the tree builder.
+The tree builder's H-tree halves the sink region at each level and puts a
+buffer at each branching point and every 400 um. In the tree of cts-11 it
+took 11 to 13 buffers from the clock pin to a clock gate, and it padded
+the ungated registers' tree to the same depth with seven delay buffers at
+its root. On eco-10, the routed block of that tree, the insertion delay
+was 3.1 ns at the slow corner. The core clock's tree is therefore built by
+the flow itself, so that every register has the same number of buffers
+above it and each buffer stands at the centre of what it drives. The APB
+clock's tree is left to the tree builder.
 
 Synthesis gives each enable one clock gate, whatever the spread of its
-registers. Before the tree is built, each gate is cloned for every group of
-up to 8 of its registers within 120 um, and each clone stands at its
-group's centre and drives one leaf buffer. Cloned gates share their
-enable, test enable and clock, so the function is unchanged. The ungated
-registers' leaf buffers are driven through a small buffer that stands for
-the gate's delay. Each SRAM clock pin has a leaf buffer of its own, driven
-the same way, and so is clocked with the ungated registers, at the early
-end of the skew window.
+registers, and the placer spreads an engine's registers over its store's
+channel and the logic column. On cts-5 one gate of engine 2 drove 538
+registers over about 1.3 x 1.3 mm, and the leaf nets of the tree builder's
+tree below it, eight buffer levels deep, joined registers up to 1.36 mm
+apart. Before the tree is built, each gate's registers are halved at the
+median of the longer side of their bounding box until every group has at
+most 8 registers within a half-perimeter of 120 um, inside one zone. The
+gate is cloned for every group, and each clone stands at its group's
+centre and drives one leaf buffer. Cloned gates share their enable, test
+enable and clock, so the function is unchanged, and the repair that
+follows buffers the enables that now fan out to the clones. The split of
+cts-8, groups of up to 32 within 200 um, gave 1,676 clones of the 80
+gates. A clone then drove up to four leaf buffers, and that stage took up
+to 0.43 ns at the slow corner, since the gate cell has one drive strength.
+From cts-16 on, the smaller groups give about 2,900 clones.
 
-Routing moves the branches apart, so each ECO round on the routed block
-first delays the early branches of the tree's last level until every
-register lies within 0.45 ns of the latest, on sign-off's extraction.
+The leaf buffers are ``sg13g2_buf_8``. The ungated registers and latches
+are grouped the same way, and each group's leaf buffer is driven through a
+small buffer (``sg13g2_buf_2``) whose delay stands for the clock gate's.
+Each SRAM clock pin has a leaf buffer and a small buffer of its own, so the
+SRAMs are clocked with the ungated registers, at the early end of the skew
+window. On cts-16, where each SRAM's leaf buffer hung on the level above
+the gates, the memory column's SRAMs were clocked ahead of every register
+on the placement estimate, which widened the skew.
+
+Above the gates and the small buffers stands a tree of ``sg13g2_buf_16``
+with a fanout of 4. A buffer beside the clock pin drives its top, which
+stands at the core's middle width, 40 um south of the table SRAMs. The top
+cuts its sinks at the core's middle height into the memory column's lower
+and upper halves and the open core's. Each level below cuts its region
+into four parts with equal numbers of sinks, over as many levels as an
+average of 32 sinks per region calls for, and each buffer of the last
+level drives one buffer for each group of up to 8 of its sinks in one
+zone. The kit's fanout limit of 8 binds every net of the tree. The tree's
+nets are estimated on Metal5, where global routing puts the trunk.
+
+The top's place and its cut come from two earlier forms of the tree. On
+cts-16 the top cut its sinks by count, as the other levels do. The memory
+column was then one part of four, and its buffer at the column's edge
+drove four buffers over 2 mm of height, through 3.8 mm of routed wire and
+a stage of 0.76 ns at the slow corner. On cts-18 the top stood at the
+core's centre, and the net from the clock pin's repeater to the top ran
+round the crowded corridor between the memory column and the table SRAMs,
+2,080 um of route for 726 um between its pins, so that stage took 0.62 ns.
+
+A zone is one channel of the memory column, or the open core east of the
+column. On eco-5, clock nets of the tree builder's tree that joined pins in
+two channels were routed round the SRAM between them, up to 1.7 mm for a
+half-perimeter of 0.6 mm. Every cut therefore keeps the column apart from
+the open core and whole channels apart from each other, and a buffer whose
+pins lie in a channel and in another zone stands east of the column, so
+that its wires run along the channels and the column's edge. No net below
+the top joins two channels across an SRAM.
+
+The long nets of the upper levels carry repeaters (``sg13g2_buf_16``).
+Each load of a net whose farthest load lies more than 700 um from its
+driver gets a chain of evenly spaced repeaters along a path that runs
+upright first, then across. Every load of a level gets the number of
+repeaters that the level's farthest load needs, so that each path from the
+clock pin keeps the same number of buffers. Without repeaters (cts-17),
+the net from the clock pin's buffer to the top, 1,369 um between its pins,
+was routed over 2,762 um on Metal2 to Metal5 and took 1.01 ns at the slow
+corner, and the top's four nets and the column's nets of the next level
+took up to 0.5 and 0.6 ns.
+
+Routing moves the branches apart. On the routed block of cts-17 the
+buffers of one level spread over 0.53 ns, where the placement estimate
+had put them within 0.1 ns. Each ECO round therefore first balances the
+tree on sign-off's extraction of the routed block. It delays the early
+branches of the tree's last level, which are the buffers that drive the
+clock gates and the leaf groups' small buffers, until the earliest register
+of each lies within 0.45 ns of the latest register of the whole tree.
+Small buffers (``sg13g2_buf_2``) go in front of a branch's input one at a
+time, each beside the branch's buffer. A branch is done when it is late
+enough, when one more buffer would make one of its registers later than
+the latest register, or when six are in. The balance can only delay, so
+the latest register sets the insertion delay.
+
+Routing
+~~~~~~~
+
+Signals are routed on Metal2 to TopMetal1. The tree's trunk, made of the
+clock nets that drive no register, is routed on Metal4 to TopMetal1, and
+the leaf nets keep the signal layers. Global routing holds back 45% of
+Metal2, 25% of Metal3 and 10% of Metal4 for pin access, and nothing on
+Metal5 and TopMetal1. On place-8 these adjustments routed without overflow
+(grt-15), while 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5 left 184
+gcells of overflow after 30 rounds, mostly on Metal5 (grt-16).
+
+An SRAM's supply pins run its whole height on Metal4, and its own Metal4
+blockages leave gaps between them. The first detailed route (route-1)
+took those gaps and stalled at 6,934 violations, 3,751 of them on Metal4
+inside the SRAMs, most of them shorts with VDD and VSS. A Metal4 blockage
+over each whole SRAM closes the gaps to both routers. Closing Metal5 over
+the SRAMs as well (grt-7) overflowed the channel mouths at global route.
+
+After global routing, slew, load and setup are repaired again on the
+global routes, because the store buses and the SRAM inputs' delay cells
+reach their loads only through the channel mouths, and their routes are
+longer than the placement estimate. Hold is left to the ECO rounds. The
+detailed route stage runs no antenna repair of its own, because a repair
+over the whole clean route stalled on TopMetal1 jogs over the SRAMs.
 
 Scan
 ----
@@ -349,3 +438,101 @@ core size, so that the floorplan no longer follows the netlist's area.
      - 52.97%
    * - Die
      - 1,717.44 x 2,570.40 um, 4,414,508 um2, 1.4966 times as tall as wide
+
+ECO rounds
+----------
+
+You repair the routed block in ECO rounds, each on sign-off's own
+extraction of the stage before. ``make eco`` starts from the routed block,
+and ``make eco2``, ``make eco3`` and ``make eco4`` each start from the
+round before. The first round's settings are those that seven rounds on
+the tree builder's clock tree came to, and their reasons stand beside them
+in the round's settings. The second round repeats them. The first three
+rounds begin by balancing the core clock's tree (see Clock tree).
+
+A round notes every cell before it changes the block. Afterwards it
+legalizes the new and resized cells with every other cell locked, routes
+what changed and fills the rows again. A new cell that abuts an unchanged
+one can take the access point of that cell's pin, and the router then
+stops with DRT-1231 at that pin. Cells within three sites of a changed
+cell, in its row and the rows above and below, are therefore routed again
+as well. The rows above and below count because in the second round of
+eco-5 a nand2 under a resized nand3 lost its output's access point. In the
+same round the router stopped three times on ``_134886_/Y``, a nand2 that
+no repair had touched or neighboured, whose net was routed again among
+wires that stayed in place. The rounds therefore route every signal net
+again from its guides, since such a route needs no access point that a
+kept wire covers.
+
+A round's detailed route stops after 24 iterations, and the markers of a
+route that has not converged by then are left to sign-off. Antenna repairs
+follow the route, each with a route of its own. They act only on the few
+nets that the reroute leaves over the ratio (6 after the second round of
+eco-3).
+
+The third round also buffers every SRAM output whose net carries more than
+85% of its 64 fF limit. On eco-12, the second round on the core clock's
+own tree, sign-off met setup (+0.230 ns) and hold (+0.044 ns) and found
+one pin over its limit, ``u_table1.u_sram.u_macro/A_DOUT[3]`` at 69.93 fF
+against 64 fF, on a net that the round had left under the limit and then
+routed again. The fourth round adds antenna diodes at SRAM inputs.
+
+Antenna protection
+------------------
+
+Every input port has an antenna diode fixed beside its pin from the
+floorplan on.
+
+The flow's antenna check, like sign-off's, reads an SRAM input's gate area
+from the SRAM's LEF, but not the metal that the SRAM's own wiring adds to
+that gate (``ANTENNAPARTIALMETALAREA``). For an address pin that metal is
+8.9 um2 on Metal2, a ratio of 44 on its own. The flow therefore keeps its
+own estimate of each SRAM input's ratio with that metal, which is not a
+sign-off check. For each routing layer, the estimate divides the metal on
+that layer that reaches the pin through that layer and the ones below, the
+SRAM's own partial metal included, by the gate area that it reaches. The
+gate counts as nothing once a diffusion over 0.16 um2 (a driver or a
+diode) is reached. The cumulative ratio on a layer is the sum up to that
+layer, and the net's ratio is the highest cumulative ratio on a layer where
+no diffusion is reached yet.
+
+The kit allows a cumulative ratio of 200 where no diode joins the gate. On
+eco-13 the estimate found 9 SRAM inputs at or over 200 and 31 at or over
+150. The fourth ECO round places an antenna diode (``sg13g2_antennanp``)
+at each SRAM input whose estimate reaches 150 and routes its net again.
+The diode, a few microns from the pin, joins the net on the lowest layers,
+before the long wires that charge the gate. The flow's own antenna check
+passes these nets even without it, since that check leaves out the SRAM's
+own metal and counts diffusion on a net's whole wiring, so the diodes are
+a design margin resting on the estimate. The round writes the ratios
+before and after to its report. It also reports every input port whose
+wiring joins a gate on a lower layer than its diode, and adds no diode
+there.
+
+Hand-off views
+--------------
+
+You write the hand-off views with ``make views`` from the last ECO round's
+database. What they contain is given under Hand-off views and Antennas in
+the Integration notes. Three of them differ from what the tools give, and
+each difference is checked as it is made.
+
+- The abstract's pins get antenna figures, because ``write_abstract_lef``
+  gives none. A top's antenna check would otherwise see no gate behind an
+  input pin and no diffusion behind any pin, so a long wire of the top
+  could charge the gates inside unjudged. Each pin must reach every piece
+  of its net (wires, vias and cell pins) through the block's whole wiring.
+  Every input pin must reach a port diode (a diffusion over 0.16 um2), and
+  every output pin a driver's diffusion. Unused inputs reach the diode
+  alone. An input pin whose gate is reached on a lower layer than its
+  diffusion fails too, because a wire of the top on that pin's layer would
+  charge the gate before the diode joins it.
+- The delivered SDC of each mode names the reference pins that the
+  sign-off command's helper chose on the final layout, because a chip team
+  without that command cannot read an SDC that sources the helper. The
+  ports are timed with both SDC files at every corner, and their worst
+  setup and hold slacks must be equal.
+- The typical and fast models' clocked output arcs are moved down by half
+  the spread between the earliest and latest clock-to-output, since
+  ``write_timing_model`` writes only the latest and hold is judged on the
+  earliest.

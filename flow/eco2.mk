@@ -1,5 +1,4 @@
 # Second ECO round
 
-# A second round repairs the first against sign-off's extraction of it,
-# with the same settings.
+# Repeat the first round's settings
 eco2_settings = $(eco_settings)

@@ -1,23 +1,11 @@
-# Core clock balance on the routed block
+# Core clock balance
 
-# The core clock's tree (clock_trunk.tcl) is balanced on the placement
-# estimate, and routing moves its branches apart: on the routed block of
-# cts-17 the buffers of one level spread over 0.53 ns, where the estimate
-# had put them within 0.1 ns. With the extracted parasitics loaded, this
-# step delays the early branches of the tree's last level (the buffers that
-# drive the clock gates and the leaf groups' small buffers) until the
-# earliest register of each lies within the window of the latest register
-# of the whole tree, without making any branch later than that latest
-# register. A branch is delayed by buffers put in front of its buffer's
-# input, one at a time, each beside that buffer, until the branch is late
-# enough or one more buffer would make it too late; at most
-# cfm_balance_limit buffers go in front of one branch.
-
+# Set the delay buffer and its limit
 set ::cfm_balance_cell sg13g2_buf_2
 set ::cfm_balance_limit 6
 set ::cfm_balance_number 0
 
-# clock pins of the registers and SRAMs below an instance of the tree
+# Collect the sinks below a tree buffer
 proc cfm_balance_sinks { inst } {
   set sinks {}
   set pending [list $inst]
@@ -44,7 +32,7 @@ proc cfm_balance_sinks { inst } {
           }
         } elseif { [string match RM_IHPSG13_* $master] || [string match sg13g2_sdf* $master]
                    || [string match sg13g2_df* $master] || [string match sg13g2_dl* $master] } {
-          # a register, latch or SRAM; antenna diodes on the clock nets are left out
+          # Take registers, latches and SRAMs, not antenna diodes
           lappend sinks $iterm
         }
       }
@@ -53,6 +41,7 @@ proc cfm_balance_sinks { inst } {
   return $sinks
 }
 
+# Read each sink's late arrival
 proc cfm_balance_arrivals { sinks } {
   set arrivals {}
   foreach iterm $sinks {
@@ -64,17 +53,17 @@ proc cfm_balance_arrivals { sinks } {
 
 proc cfm_balance_clock { window } {
   set block [ord::get_db_block]
-  # time the block first: a pin's arrival asked of an unbuilt timing graph
-  # crashes the timer
+  # Time the block first
+  # Asking a pin's arrival of an unbuilt timing graph crashes the timer.
   report_worst_slack -max
   set dbu [$block getDbUnitsPerMicron]
-  # the tree's last level: its buffers that drive no buffer of the tree
+  # Find the tree's last level
   set branches {}
   foreach inst [$block getInsts] {
     if { ![regexp {^clktree(_[0-9]+)+$} [$inst getName]] } {
       continue
     }
-    # seen through the buffers that an earlier round put in front of a branch
+    # Look through the buffers of earlier rounds
     set last 1
     set nets [list [[$inst findITerm X] getNet]]
     while { [llength $nets] } {
@@ -131,11 +120,11 @@ proc cfm_balance_clock { window } {
       if { $low >= $floor } {
         break
       }
-      # one more buffer
+      # Insert one more buffer
       set input [$inst findITerm A]
       set net [$input getNet]
       lassign [$input getAvgXY] found x y
-      # a name that no earlier round took
+      # Pick a name that no earlier round took
       while { [$block findInst "clkbalance_$::cfm_balance_number"] ne "NULL" } {
         incr ::cfm_balance_number
       }
@@ -152,7 +141,7 @@ proc cfm_balance_clock { window } {
       incr added
       incr count
       set arrivals [cfm_balance_arrivals $below]
-      # too late with it: take it out again and stop
+      # Take it out again if it is too late
       if { [tcl::mathfunc::max {*}$arrivals] > $latest } {
         $input disconnect
         [$buffer findITerm A] disconnect

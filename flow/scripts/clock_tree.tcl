@@ -1,12 +1,12 @@
-# Clock tree wire estimate
+# Clock tree step
 
-# Estimate the tree's nets on Metal5, where global routing puts the trunk.
-# The platform's clock figure is a mix of the lower layers, which would
-# size the tree for twice the delay of its upper-layer wires.
+# Estimate the clock nets on Metal5
+# Global routing puts the trunk on Metal5. The platform's clock figure
+# mixes the lower layers and would size the tree for twice the delay of
+# its upper-layer wires.
 set_wire_rc -clock -layer Metal5
 
-# split the clock gates by the places of their registers, then build the
-# core clock's tree
+# Split the clock gates and build the core tree
 source $::env(CFM_ROOT)/flow/scripts/clock_trunk.tcl
 cfm_tree_floor
 source $::env(CFM_ROOT)/flow/scripts/clock_gate_split.tcl

@@ -1,60 +1,21 @@
 # Core clock tree
 
-# The tree builder's H-tree halves the sink region at each level and puts a
-# buffer at each branching point and every 400 um: it took 11 to 13
-# buffers from the core clock port to the clock gates, and 3.1 ns of
-# insertion delay at the slow corner on the routed block (run eco-10); the
-# ungated registers' tree was padded to the same depth by seven delay
-# buffers at its root. This script builds the core clock's tree itself:
-#
-# - below each clock gate, one leaf buffer for each group of up to 8 of its
-#   registers within 120 um in one zone (the gates are split into groups of up to 8
-#   before, so a gate drives one leaf buffer);
-# - for the ungated registers and latches, one leaf buffer for each group
-#   of up to 8 within 120 um in one zone, driven through a small buffer whose delay stands
-#   for the clock gate's on the gated registers' paths;
-# - for each SRAM clock pin, a leaf buffer of its own, driven the same way,
-#   so that the SRAMs are clocked with the ungated registers, at the early
-#   end of the registers' window;
-# - above the gates, the leaf buffers and small buffers, a tree of fanout 4
-#   whose top stands at the core's middle width, south of the table SRAMs:
-#   the top cuts the core into the memory column's lower and upper halves
-#   and the open core's, and each level below cuts its region in four parts
-#   with equal numbers of sinks, over as many levels as 32 sinks a region
-#   on average call for; each region's buffer drives one buffer for each
-#   group of up to 8 of its sinks in one zone;
-# - one buffer beside the port drives the tree's top;
-# - the long nets of the upper levels get repeaters, the same number on
-#   every branch of a level (cfm_tree_repeat).
-#
-# Every path from the port to a register thus has the same number of
-# buffers, and each buffer stands at the centre of what it drives. A zone
-# is one channel of the memory column, or the open core east of the column:
-# a net that joined pins in two channels was routed round the SRAM between
-# them, up to 1.7 mm for a half-perimeter of 0.6 mm. A cut keeps the column
-# apart from the open core and whole channels apart from each other, and a
-# buffer whose pins lie in a channel and in another zone stands east of the
-# column, so that its wires run along the channels and the column's edge.
-#
-# The tree builder then builds only the APB clock's tree (CTS_ARGS in
-# config.mk).
-
+# Set the tree's cells and limits
 set ::cfm_tree_fanout 8
 set ::cfm_tree_split_fanout 4
-# the tree has as many levels as this many sinks a region of its last
-# level, on average, call for
+# Add levels until a last-level region averages this many sinks
 set ::cfm_tree_region_sinks 32
 set ::cfm_tree_leaf_cell sg13g2_buf_8
 set ::cfm_tree_cell sg13g2_buf_16
 set ::cfm_tree_pad_cell sg13g2_buf_2
-# a leaf group's registers lie within this half-perimeter (um)
+# Keep a leaf group within this half-perimeter (um)
 set ::cfm_tree_leaf_span 120.0
-# repeaters on nets whose farthest load is further than this (um)
+# Repeat nets whose farthest load lies beyond this (um)
 set ::cfm_tree_repeat_span 700.0
-# keep buffers this far from a macro's edge (um)
+# Keep buffers this far from a macro edge (um)
 set ::cfm_tree_macro_gap 4.0
 
-# the macros' outlines and the memory column's channels, in um
+# Read the macro outlines and column channels
 proc cfm_tree_floor {} {
   global cfm_tree_macros cfm_tree_channels cfm_tree_column_east cfm_tree_core
   set block [ord::get_db_block]
@@ -72,7 +33,7 @@ proc cfm_tree_floor {} {
     set outline [list [expr { [$box xMin] / $dbu }] [expr { [$box yMin] / $dbu }] \
       [expr { [$box xMax] / $dbu }] [expr { [$box yMax] / $dbu }]]
     lappend cfm_tree_macros $outline
-    # the memory column stands on the core's west edge
+    # Take the macros on the core's west edge as the column
     if { [$box xMin] - [$core xMin] < 10 * $dbu } {
       lappend column $outline
     }
@@ -94,7 +55,7 @@ proc cfm_tree_floor {} {
     $cfm_tree_column_east [llength $cfm_tree_channels]]
 }
 
-# zone of a point: the channel's number, or "open"
+# Name the zone of a point, a channel or the open core
 proc cfm_tree_zone { x y } {
   global cfm_tree_channels cfm_tree_column_east
   if { $x > $cfm_tree_column_east } {
@@ -115,7 +76,7 @@ proc cfm_tree_zone { x y } {
   return channel$best
 }
 
-# a point moved out of every macro and into the core
+# Move a point out of the macros
 proc cfm_tree_free_point { x y } {
   global cfm_tree_macros cfm_tree_macro_gap cfm_tree_core
   lassign $cfm_tree_core cx0 cy0 cx1 cy1
@@ -128,7 +89,7 @@ proc cfm_tree_free_point { x y } {
     set x1 [expr { $x1 + $cfm_tree_macro_gap }]
     set y1 [expr { $y1 + $cfm_tree_macro_gap }]
     if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
-      # leave by the nearest edge that lies inside the core
+      # Leave by the nearest edge inside the core
       set moves {}
       if { $x0 > $cx0 } { lappend moves [list [expr { $x - $x0 }] $x0 $y] }
       if { $x1 < $cx1 } { lappend moves [list [expr { $x1 - $x }] $x1 $y] }
@@ -140,8 +101,8 @@ proc cfm_tree_free_point { x y } {
   return [list $x $y]
 }
 
-# balanced groups of at most limit items, and with a span, of a region of
-# at most span um in half-perimeter; an item is {iterm x y}
+# Split items into balanced groups
+# An item is {iterm x y}, in um, and a span limits a group's half-perimeter.
 proc cfm_tree_groups { items limit { span 0 } } {
   set n [llength $items]
   if { $n <= 1 } {
@@ -164,8 +125,7 @@ proc cfm_tree_groups { items limit { span 0 } } {
     [cfm_tree_groups [lrange $sorted $first end] $limit $span]]
 }
 
-# groups kept inside zones: grouping is called with each zone's items and
-# the further arguments
+# Group the items of each zone apart
 proc cfm_tree_by_zone { items grouping args } {
   set zones [dict create]
   foreach item $items {
@@ -193,7 +153,7 @@ proc cfm_tree_item { iterm } {
   return [list $iterm [expr { $x / $dbu }] [expr { $y / $dbu }]]
 }
 
-# a clock net from a driver pin to the pins of items, taken off their nets
+# Move the item pins onto a new clock net
 proc cfm_tree_net { name driver items } {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -206,7 +166,7 @@ proc cfm_tree_net { name driver items } {
   return $net
 }
 
-# one buffer driving a group's pins from the net that drove them
+# Insert a buffer ahead of a group
 proc cfm_tree_buffer { master name items driver_net { place {} } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -215,9 +175,9 @@ proc cfm_tree_buffer { master name items driver_net { place {} } } {
   if { [llength $place] == 2 } {
     lassign $place x y
   }
-  # pins in several zones, one of them a channel of the memory column: the
-  # buffer stands east of the column, so that no wire crosses an SRAM below
-  # the top layers
+  # Move cross-zone buffers east of the column
+  # A buffer whose pins lie in a channel and in another zone stands east of
+  # the memory column, so that its wires cross no SRAM below the top layers.
   set zones [lsort -unique [lmap s $items { cfm_tree_zone [lindex $s 1] [lindex $s 2] }]]
   if { [llength $place] != 2 && [llength $zones] > 1 && [lsearch -glob $zones channel*] >= 0 } {
     set x [expr { $::cfm_tree_column_east + 2 * $::cfm_tree_macro_gap }]
@@ -233,8 +193,8 @@ proc cfm_tree_buffer { master name items driver_net { place {} } } {
   return [cfm_tree_item [$inst findITerm A]]
 }
 
-# the pins that a clock net drives, but the port's antenna diode, which
-# stays on the port's net
+# List a clock net's loads
+# The port's antenna diode is fixed at its pin and stays on the port's net.
 proc cfm_tree_loads { net } {
   set items {}
   foreach iterm [$net getITerms] {
@@ -245,14 +205,12 @@ proc cfm_tree_loads { net } {
   return $items
 }
 
-# count-balanced parts of a set of items: the longer side of their region
-# is cut so that each side gets its share of the parts
+# Cut items into count-balanced parts
 proc cfm_tree_split { items parts } {
   if { $parts <= 1 || [llength $items] <= 1 } {
     return [list $items]
   }
-  # items of several zones: the memory column apart from the open core,
-  # and whole channels of the column apart from each other
+  # Cut between zones first
   set zones [dict create]
   foreach item $items {
     dict lappend zones [cfm_tree_zone [lindex $item 1] [lindex $item 2]] $item
@@ -266,7 +224,7 @@ proc cfm_tree_split { items parts } {
       }
       return [cfm_tree_split_two $column [dict get $zones open] $parts]
     }
-    # channels in order of height, cut where the counts are nearest half
+    # Cut the channels nearest half the count
     set total [llength $items]
     set best_cut 1
     set best_gap $total
@@ -302,7 +260,7 @@ proc cfm_tree_split { items parts } {
     [cfm_tree_split [lrange $sorted $first end] [expr { $parts - $first_parts }]]]
 }
 
-# two sets of items share parts by their counts, at least one each
+# Share parts between two sets by count
 proc cfm_tree_split_two { first second parts } {
   set total [expr { [llength $first] + [llength $second] }]
   set first_parts [expr { round(double($parts) * [llength $first] / $total) }]
@@ -311,8 +269,7 @@ proc cfm_tree_split_two { first second parts } {
     [cfm_tree_split $second [expr { $parts - $first_parts }]]]
 }
 
-# one node of the tree above the gates: levels of fanout 4 down to regions
-# of a few dozen sinks, each of which drives the leaf groups of its sinks
+# Build one node above the gates
 proc cfm_tree_node { items levels name driver_net { top 0 } } {
   global cfm_tree_fanout cfm_tree_cell cfm_tree_split_fanout
   set master [[ord::get_db] findMaster $cfm_tree_cell]
@@ -338,12 +295,9 @@ proc cfm_tree_node { items levels name driver_net { top 0 } } {
     }
   }
   if { $top } {
-    # the top stands at the core's middle width, 40 um south of the macros
-    # east of the memory column
-    # At the core's centre (cts-18), the port's net to it passed the
-    # corridor between the memory column and the table SRAMs, where the
-    # route is crowded: routed over 2,080 um for 726 um between its pins,
-    # that stage took 0.62 ns at the slow corner.
+    # Place the top 40 um south of the table SRAMs
+    # At the core's centre the port's net to the top is routed round the
+    # crowded corridor between the memory column and the table SRAMs.
     lassign $::cfm_tree_core x0 y0 x1 y1
     set y [expr { ($y0 + $y1) / 2 }]
     foreach outline $::cfm_tree_macros {
@@ -356,11 +310,7 @@ proc cfm_tree_node { items levels name driver_net { top 0 } } {
   return [cfm_tree_buffer $master $name $children $driver_net]
 }
 
-# the top's four parts: the memory column's lower and upper halves and the
-# open core's, cut at the core's middle height
-# Cut by count, as the levels below are, the column was one part of four,
-# whose buffer at the column's edge drove four buffers over 2 mm of height
-# (3.8 mm of routed wire; 0.76 ns at the slow corner).
+# Cut the top's sinks into column and open halves
 proc cfm_tree_quadrants { items } {
   lassign $::cfm_tree_core x0 y0 x1 y1
   set middle [expr { ($y0 + $y1) / 2 }]
@@ -380,17 +330,9 @@ proc cfm_tree_quadrants { items } {
   return $result
 }
 
-# repeaters on the long nets of the tree's upper levels
-# On the routed block of cts-17, the net from the port's buffer to the top,
-# 1,369 um between its pins, was routed over 2,762 um on Metal2 to Metal5
-# and took 1.01 ns at the slow corner; the top's four nets and the column's
-# nets of the next level took up to 0.5 and 0.6 ns. Each load of a net
-# whose farthest load lies more than cfm_tree_repeat_span um from its
-# driver gets a chain of repeaters along a path that runs first upright,
-# then across, spaced evenly. All loads of the nets that one level of the
-# tree drives get the same number of repeaters, the number that the
-# level's farthest load needs, so that each path from the port keeps the
-# same number of buffers.
+# Add repeaters on the upper levels
+# Every load of a level gets the repeaters that its farthest load needs,
+# so that each path from the port keeps the same number of buffers.
 proc cfm_tree_repeat { port_buffer } {
   set block [ord::get_db_block]
   set dbu [expr { double([$block getDbUnitsPerMicron]) }]
@@ -399,7 +341,7 @@ proc cfm_tree_repeat { port_buffer } {
   set level 0
   set added 0
   while { [llength $drivers] } {
-    # the loads of this level that are nodes of the tree
+    # Collect this level's loads in the tree
     set pairs {}
     set farthest 0.0
     set next {}
@@ -463,7 +405,7 @@ proc cfm_build_core_tree { clock } {
   set root_net [$block findNet $clock]
   cfm_tree_floor
 
-  # one buffer for each group of up to 8 registers behind each clock gate
+  # Buffer each gate's register groups
   set leaves 0
   foreach inst [$block getInsts] {
     if { ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
@@ -484,7 +426,7 @@ proc cfm_build_core_tree { clock } {
   }
   puts "Clock tree: $leaves leaf buffers behind the clock gates"
 
-  # the same for the ungated registers and latches
+  # Separate the gates from the ungated sinks
   set ungated {}
   set others {}
   foreach item [cfm_tree_loads $root_net] {
@@ -496,13 +438,8 @@ proc cfm_build_core_tree { clock } {
       lappend ungated $item
     }
   }
-  # an ungated group's leaf buffer is driven through a small buffer, whose
-  # delay stands for the clock gate's on the gated registers' paths. An
-  # SRAM's clock pin has a leaf buffer of its own, driven the same way, and
-  # so comes with the ungated registers at the early end of the registers'
-  # window: with its leaf buffer on the level above the gates, an SRAM came
-  # up to 0.2 ns before every register on the estimate, which widened the
-  # skew.
+  # Buffer the ungated groups and SRAM clock pins
+  # A small buffer ahead of each leaf buffer stands for the clock gate's delay.
   set pad_master [[ord::get_db] findMaster $::cfm_tree_pad_cell]
   set first $leaves
   set registers {}
@@ -522,7 +459,7 @@ proc cfm_build_core_tree { clock } {
   }
   puts "Clock tree: [expr { $leaves - $first }] leaf buffers for [llength $ungated] ungated sinks"
 
-  # the tree above the gates
+  # Build the tree above the gates
   set levels 0
   set regions 1
   while { [llength $others] > $cfm_tree_region_sinks * $regions } {
@@ -532,7 +469,7 @@ proc cfm_build_core_tree { clock } {
   set top [cfm_tree_node $others $levels clktree $root_net 1]
   puts "Clock tree: [llength $others] sinks above the gates, $levels levels of fanout $cfm_tree_split_fanout"
 
-  # a buffer beside the port drives the tree's top
+  # Drive the top from beside the port
   set dbu [expr { double([$block getDbUnitsPerMicron]) }]
   set port [lindex [$root_net getBTerms] 0]
   set box [$port getBBox]

@@ -1,20 +1,6 @@
-# Antenna diodes at SRAM inputs on the routed block
-#
-# Each SRAM input whose antenna ratio, read layer by layer with the
-# project's estimate of the SRAM's own metal (sram_antenna.tcl), reaches
-# CFM_ECO_SRAM_DIODE_RATIO gets an antenna diode placed at its pin, and its
-# net is routed again. The
-# diode, a few microns from the pin, joins the net on the lowest layers,
-# before the long wires that charge the gate. The flow's own antenna check
-# passes these nets, since it leaves out the SRAM's own metal and counts
-# diffusion on a net's whole wiring; the ratios before and after are
-# written to the round's report. The diodes are a design margin resting on
-# that estimate.
-#
-# The input ports' diodes stand at their pins from the floorplan on
-# (port_cells.tcl). The round reports every input port whose wiring joins a
-# gate on a lower layer than its diode (views_antenna.tcl), and adds none.
+# SRAM input antenna diodes
 
+# Read the helpers and paths
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(CFM_ROOT)/flow/scripts/sram_antenna.tcl
 source $::env(CFM_ROOT)/flow/scripts/eco_route.tcl
@@ -22,16 +8,18 @@ set source_db $::env(CFM_ECO_SOURCE)
 set source_sdc [file dirname $source_db]/6_1_fill.sdc
 set report_file $::env(REPORTS_DIR)/6_0_eco.txt
 
+# Load a copy of the routed block
 file copy -force $source_db $::env(RESULTS_DIR)/6_0_routed.odb
 file copy -force $source_sdc $::env(RESULTS_DIR)/6_0_routed.sdc
 load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 
+# Read the round's settings
 set limit $::env(CFM_ECO_SRAM_DIODE_RATIO)
 set cell_lefs [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 set top_layer $::env(MAX_ROUTING_LAYER)
 
-# the SRAM inputs at or over the limit, worst first
+# List the SRAM inputs over the limit
 proc sram_ratio_lines { ratios floor } {
   set lines {}
   foreach entry [lsort -real -decreasing -index 1 $ratios] {
@@ -44,6 +32,7 @@ proc sram_ratio_lines { ratios floor } {
   return $lines
 }
 
+# Write the ratios to the report
 proc sram_report { title ratios floor } {
   global report_file
   set lines [sram_ratio_lines $ratios $floor]
@@ -61,10 +50,11 @@ proc sram_report { title ratios floor } {
   close $stream
 }
 
+# Report the ratios before the round
 set before [cfm_sram_input_ratios $cell_lefs $top_layer]
 sram_report "before" $before $limit
 
-# the input ports whose gate is joined below their diode, with that gate
+# Find the ports exposed below their diode
 proc exposed_ports { cell_lefs top_layer } {
   set areas [cfm_cell_antenna_areas $cell_lefs]
   set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
@@ -83,6 +73,7 @@ proc exposed_ports { cell_lefs top_layer } {
   return $exposed
 }
 
+# Write the exposed ports to the report
 proc port_report { title exposed } {
   global report_file
   set stream [open $report_file a]
@@ -101,14 +92,15 @@ proc port_report { title exposed } {
 
 port_report "before" [exposed_ports $cell_lefs $top_layer]
 
-# place a diode at each pin over the limit
-# It starts just outside the SRAM's pin edge, under the pin, and the
-# detailed placement of cfm_eco_reroute takes it to the nearest free site.
+# Note the cells and open the routing
 set cells_before [cfm_eco_cells]
 remove_fillers
 source $::env(CFM_ROOT)/flow/scripts/global_route.tcl
 global_route -start_incremental
 
+# Place a diode at each pin over the limit
+# It starts just outside the SRAM's pin edge, and the reroute's detailed
+# placement takes it to the nearest free site.
 set master [[ord::get_db] findMaster sg13g2_antennanp]
 set added 0
 foreach entry $before {
@@ -136,12 +128,14 @@ puts "ECO: $added SRAM input diodes added"
 
 global_connect
 
-# legalize, route and fill (eco_route.tcl)
+# Legalize, route and fill
 cfm_eco_reroute $cells_before
 
+# Report the ratios after the round
 set after [cfm_sram_input_ratios $cell_lefs $top_layer]
 sram_report "after" $after $limit
 port_report "after" [exposed_ports $cell_lefs $top_layer]
 
+# Write the repaired block
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,10 +1,6 @@
-# Routing an ECO's changes on the routed block
-#
-# The ECO rounds (eco.tcl) and the SRAM diode round (eco_diodes.tcl) note
-# every cell before they change the block, then legalize, route and fill
-# what they changed here.
+# ECO reroute
 
-# each cell's master and place, to find what a change touches
+# Note each cell's master and place
 proc cfm_eco_cells { } {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -13,12 +9,12 @@ proc cfm_eco_cells { } {
   return $cells
 }
 
-# legalize, route and fill what changed since cells_before was noted
+# Reroute what changed since the note
 proc cfm_eco_reroute { cells_before } {
   set block [ord::get_db_block]
-  # legalize only new and resized cells
-  # Unchanged cells are locked around detailed placement and released after
-  # it, so that the repair disturbs no other routed cell.
+  # Legalize only the changed cells
+  # Unchanged cells are locked around detailed placement, so that the
+  # repair moves no other routed cell.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -33,15 +29,14 @@ proc cfm_eco_reroute { cells_before } {
     $inst setPlacementStatus PLACED
   }
 
-  # connect the changed nets and repair their antennas
+  # Connect and repair the changed nets
   global_route -end_incremental
   repair_antennas -iterations 5 -ratio_margin 20
 
-  # find the changed cells and their neighbours
-  # A new cell that abuts an unchanged one can take the access point of its
-  # pin, and the router then stops with DRT-1231 at that pin. Cells within
-  # three sites of a changed cell, in its row or the next, count as changed
-  # too.
+  # Find the changed cells and their neighbours
+  # A new cell that abuts an unchanged one can take its pin's access point,
+  # and the router then stops with DRT-1231 there. Cells within three sites
+  # of a changed cell count as changed too.
   set changed {}
   set rows [dict create]
   foreach inst [$block getInsts] {
@@ -56,8 +51,7 @@ proc cfm_eco_reroute { cells_before } {
       lappend changed $inst
     }
   }
-  # A cell in the row above or below counts too: in the second round of
-  # eco-5 a nand2 under a resized nand3 lost its output's access point.
+  # Collect the neighbours in three rows
   set site [[lindex [$block getRows] 0] getSite]
   set reach [expr { 3 * [$site getWidth] }]
   set row_height [$site getHeight]
@@ -77,7 +71,7 @@ proc cfm_eco_reroute { cells_before } {
     }
   }
 
-  # drop the wires of every net on those cells
+  # Drop the wires of their nets
   set touched [dict create]
   dict for {name inst} $near {
     foreach iterm [$inst getITerms] {
@@ -87,12 +81,10 @@ proc cfm_eco_reroute { cells_before } {
       }
     }
   }
-  # or of every signal net, where the round asks for it
-  # In the second round of eco-5 the router stopped three times with
-  # DRT-1231, a pin without access point, on _134886_/Y: a nand2 that no
-  # repair had touched or neighboured, whose net was routed again among wires
-  # that stayed in place. Routing every net again from its guides needs no
-  # access point that a kept wire covers.
+  # Drop every signal net's wires on request
+  # An incremental route can stop with DRT-1231 on a pin that no change
+  # touched. Routing every net again from its guides needs no access point
+  # that a kept wire covers.
   if { [env_var_equals CFM_ECO_REROUTE_ALL 1] } {
     foreach net [$block getNets] {
       if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
@@ -108,14 +100,9 @@ proc cfm_eco_reroute { cells_before } {
   }
   puts "ECO: [llength $changed] cells changed, [dict size $near] with their neighbours, [dict size $touched] nets routed again"
 
-  # route the changed nets, then repair antennas and route again
-  # Without a setting the router stops after 24 iterations, because a route
-  # that has not converged by then stalls for hours and its markers are left
-  # to sign-off. The detailed route stage has no antenna rounds, since a
-  # round over the whole clean route stalled on TopMetal1 jogs over the
-  # SRAMs. Here a round acts only on the few nets that the reroute leaves
-  # over the ratio (6 after the second round of run eco-3), so up to three
-  # rounds follow the route.
+  # Route, then repair antennas and route again
+  # The router stops after 24 iterations unless told otherwise, because a
+  # route that has not converged by then stalls for hours.
   set iterations 24
   if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
     set iterations $::env(DETAILED_ROUTE_END_ITERATION)
@@ -131,7 +118,7 @@ proc cfm_eco_reroute { cells_before } {
     detailed_route {*}$route_args
   }
 
-  # fill the rows again and connect the new cells' supplies
+  # Refill the rows and connect supplies
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose

@@ -1,10 +1,8 @@
 # Repair on the global routes
 
-# repair slew, load and setup on the routed estimates
-# The store buses and the SRAM inputs' delay cells reach their loads only
-# over the channel mouths, so their global routes are longer than the
-# placer's estimate. Hold is left to the ECO, where the routed block's
-# extracted parasitics are read: here its repair stalled on the scan paths.
+# Repair slew, load and setup
+# Hold repair is left to the ECO rounds, which read extracted parasitics,
+# because it stalled on the scan paths here.
 global_route -start_incremental
 repair_design_helper
 repair_timing -setup -verbose
@@ -14,8 +12,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
-# repair antennas to a ratio 20% under the limit
-# The detailed routes differ from the guides, and each later round costs
+# Repair antennas with a 20% margin
+# The detailed routes differ from the guides, and each later repair costs
 # another detailed route.
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

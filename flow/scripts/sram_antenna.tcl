@@ -1,22 +1,10 @@
-# Antenna ratios of the SRAMs' inputs, layer by layer
-#
-# The flow's antenna check, like sign-off's, reads an SRAM input's gate
-# area from the SRAM's LEF, but not the metal that the SRAM's own wiring
-# adds to that gate (ANTENNAPARTIALMETALAREA, 8.9 um2 on Metal2 for an
-# address pin, a ratio of 44 on its own). This is the project's own
-# estimate of the ratio with that metal, and not a sign-off check.
-#
-# It reads each SRAM input's net for each routing
-# layer, the metal on that layer that reaches the pin through that layer
-# and the ones below (the SRAM's own partial metal included), over the gate
-# area that it reaches, counted as nothing once a diffusion over 0.16 um2
-# (a driver or a diode) is reached; the cumulative ratio on a layer is the
-# sum up to it. The highest cumulative ratio at a layer where no diffusion
-# is reached yet is the net's ratio.
+# SRAM input antenna ratios
 
+# Read the cell antenna helpers
 source [file join [file dirname [info script]] views_antenna.tcl]
 
-# {iterm ratio layer} for every SRAM input with a net
+# Estimate each SRAM input's ratio
+# Each result is {iterm ratio layer}.
 proc cfm_sram_input_ratios { cell_lefs top_layer } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -61,6 +49,7 @@ proc cfm_sram_input_ratios { cell_lefs top_layer } {
             }
           }
         }
+        # Stop counting once a diffusion joins
         if { $diff > 0.16 } {
           continue
         }

@@ -1,29 +1,6 @@
 # Antenna figures of the abstract's pins
-#
-# write_abstract_lef gives the pins no antenna figures. A top's antenna check
-# would then see no gate behind an input pin, and no diffusion behind either
-# kind of pin, so a long wire of the top could charge the gates inside
-# unjudged. This adds to every signal pin, for each routing layer from the
-# pin's own up to the block's top routing layer, the gate area, the diffusion
-# area and the block's own metal area on that layer that the pin reaches
-# through the block's wiring on that layer and the layers below it, as they
-# stand when that layer is made:
-#
-#   ANTENNAPARTIALMETALAREA area LAYER layer ;
-#   ANTENNADIFFAREA area LAYER layer ;
-#   ANTENNAMODEL OXIDE1 ;
-#     ANTENNAGATEAREA area LAYER layer ;
-#
-# The cells' gate and diffusion areas are read from their LEFs
-# (VIEWS_CELL_LEFS). Cut areas are not given. The figures are checked as
-# they are made: each pin must reach every piece of its net (wires, vias
-# and cell pins) with the block's whole wiring, every input pin a port diode
-# (a diffusion over 0.16 um2), and every output pin a driver's diffusion.
-# Unused inputs reach the diode alone. An input pin whose gate is reached on
-# a lower layer than its diffusion fails too: a wire of the top on that
-# pin's layer would charge the gate before the diode joins it.
 
-# gate, diffusion and partial metal areas of the cells' pins, from LEF
+# Read the cells' pin antenna areas from LEF
 proc cfm_cell_antenna_areas { paths } {
   set areas [dict create]
   foreach path $paths {
@@ -50,7 +27,7 @@ proc cfm_cell_antenna_areas { paths } {
             [lindex $words 0]]
           set key [list $macro $pin $kind]
           set value [lindex $words 1]
-          # one figure a pin: the largest of those given for its layers
+          # Keep each pin's largest figure
           if { ![dict exists $areas $key] || [dict get $areas $key] < $value } {
             dict set areas $key $value
             if { $kind eq "metal" } {
@@ -65,6 +42,7 @@ proc cfm_cell_antenna_areas { paths } {
   return $areas
 }
 
+# Look up one cell pin's area
 proc cfm_cell_area { areas iterm kind } {
   set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] $kind]
   if { [dict exists $areas $key] } {
@@ -73,8 +51,9 @@ proc cfm_cell_area { areas iterm kind } {
   return 0.0
 }
 
-# the pieces of a net's routing: each is {kind object rects} with rects
-# {level xmin ymin xmax ymax}; a via has a rect on both of its layers
+# Collect the pieces of a net's routing
+# A piece is {kind object rects} and a rect {level xmin ymin xmax ymax}.
+# A via has a rect on each of its layers.
 proc cfm_net_pieces { net } {
   set pieces {}
   set wire [$net getWire]
@@ -126,6 +105,7 @@ proc cfm_net_pieces { net } {
   return $pieces
 }
 
+# Find a set's root
 proc cfm_find { parents index } {
   upvar $parents parent
   while { $parent($index) != $index } {
@@ -135,9 +115,9 @@ proc cfm_find { parents index } {
   return $index
 }
 
-# the pieces that the port reaches with the layers up to level made, or
-# those that the pieces at the indices in roots reach; a via stands once
-# both of its layers are made
+# Find the pieces reached up to a level
+# The search starts from the ports unless roots are given. A via stands
+# once both of its layers are made.
 proc cfm_reached { pieces level { roots {} } } {
   set present {}
   foreach piece $pieces {
@@ -198,6 +178,7 @@ proc cfm_reached { pieces level { roots {} } } {
   return $reached
 }
 
+# Format a pin's antenna lines
 proc cfm_pin_antenna_lines { pin_areas } {
   set lines {}
   foreach kind {metal diff gate} keyword {ANTENNAPARTIALMETALAREA ANTENNADIFFAREA ANTENNAGATEAREA} {
@@ -212,12 +193,10 @@ proc cfm_pin_antenna_lines { pin_areas } {
   return $lines
 }
 
-# what a port reaches, layer by layer from its pin's own: a dict of
-# pin_areas (metal, diff and gate, each a list of layer and area), pieces (its
-# net's), whole (how many pieces its net's whole wiring reaches), gate and
-# diff (areas reached with the whole wiring), first_gate and first_diode
-# (the lowest levels that reach a gate and a diffusion over 0.16 um2) and
-# first_gates (the gate pins reached at first_gate)
+# Sum what a port reaches on each layer
+# The result holds pin_areas, pieces, whole, gate, diff, first_gate,
+# first_diode and first_gates. The first levels are the lowest that reach
+# a gate and a diffusion over 0.16 um2.
 proc cfm_port_reach { bterm areas top_level } {
   set tech [ord::get_db_tech]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -270,6 +249,7 @@ proc cfm_port_reach { bterm areas top_level } {
     gate $gate diff $diff first_gate $first_gate first_diode $first_diode first_gates $first_gates]
 }
 
+# Check and write the abstract's figures
 proc cfm_annotate_lef { lef cell_lefs } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -286,7 +266,7 @@ proc cfm_annotate_lef { lef cell_lefs } {
     set name [$bterm getName]
     set reach [cfm_port_reach $bterm $areas $top_level]
     dict with reach {}
-    # the whole wiring, at the top routing layer
+    # Require the whole net at the top layer
     if { $whole != [llength $pieces] } {
       lappend errors "$name does not reach [expr { [llength $pieces] - $whole }] pieces of its net"
     }
@@ -305,7 +285,7 @@ proc cfm_annotate_lef { lef cell_lefs } {
     dict set figures $name [cfm_pin_antenna_lines $pin_areas]
   }
 
-  # write the figures into each pin of the abstract
+  # Write the figures into the abstract's pins
   set stream [open $lef]
   set text [split [read $stream] "\n"]
   close $stream

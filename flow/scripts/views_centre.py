@@ -1,12 +1,4 @@
-# Centre a timing model's clocked output arcs between the block's earliest
-# and latest clock-to-output
-#
-# write_timing_model writes one value per arc, the latest clock-to-output.
-# At a corner where hold is judged, the earliest counts as well, and the
-# two differ by the spread of the clock's early and late arrivals. Each
-# clocked output arc's cell_rise and cell_fall tables are moved down by half
-# that spread, read from the table that views_model.tcl writes, so that the
-# arc lies within half the spread of both figures.
+# Timing model arc centring
 
 import argparse
 import re
@@ -70,6 +62,7 @@ def main():
     parser.add_argument("shifts", help="table of port, edge, latest and earliest clock-to-output in ns")
     arguments = parser.parse_args()
 
+    # Read the clock-to-output spreads
     spread = {}
     with open(arguments.shifts) as stream:
         header = stream.readline().split()
@@ -87,6 +80,7 @@ def main():
     if not ports:
         fail(f"{arguments.shifts} names no clocked output")
 
+    # Move each clocked arc down by half its spread
     text = open(arguments.liberty).read()
     moved = 0
     largest = 0.0
@@ -109,6 +103,8 @@ def main():
         body = body[:arc_inner] + arc + body[arc_close:]
         text = text[:inner] + body + text[close:]
         moved += 1
+
+    # Write the model back
     with open(arguments.liberty, "w") as stream:
         stream.write(text)
     print(f"views_centre: {moved} clocked output arcs moved down by up to {largest * 1000:.1f} ps")

@@ -1,20 +1,6 @@
 # Delivered constraints of one mode
-#
-# The project's SDC counts the port budgets from the mean clock arrival with
-# the sign-off command's helper (/opt/signoff/sdc.tcl): on the built layout,
-# at_mean_arrival names the register clock pin whose arrival lies nearest
-# the mean at every loaded corner as the budgets' -reference_pin, and turns
-# the clocks to propagated. A chip team without that command cannot read
-# such an SDC. The delivered SDC names the pins that the helper chose on the
-# final layout, with the slow, typical and fast corners loaded, sets the
-# clocks propagated itself, and sources nothing.
-#
-# The session writes the worst setup and hold slack from the inputs and to
-# the outputs at each corner into VIEWS_SDC_SLACKS with the project's SDC
-# (VIEWS_SDC_IN). A second session reads the delivered SDC
-# (VIEWS_SDC_CHECK) with no helper in reach, and its figures must equal
-# those in VIEWS_SDC_EXPECT, the first session's.
 
+# Load the block at each corner
 read_db $::env(VIEWS_ODB)
 set corners $::env(VIEWS_CORNERS)
 define_corners {*}$corners
@@ -27,7 +13,8 @@ foreach corner $corners {
   read_spef -corner $corner $::env(VIEWS_SPEF_$corner)
 }
 
-# worst port slacks: {corner side group slack} in ns
+# Find the worst port slacks
+# Each line holds corner, side, group and slack in ns.
 proc port_slacks { corners } {
   set lines {}
   foreach corner $corners {
@@ -49,6 +36,7 @@ proc port_slacks { corners } {
   return $lines
 }
 
+# Write lines to a file
 proc write_lines { path lines } {
   set stream [open $path w]
   puts $stream [join $lines "\n"]
@@ -56,7 +44,7 @@ proc write_lines { path lines } {
 }
 
 if { [info exists ::env(VIEWS_SDC_CHECK)] } {
-  # read the delivered SDC with no helper in reach
+  # Check the delivered SDC without the helper
   read_sdc $::env(VIEWS_SDC_CHECK)
   if { [llength [info procs ::at_mean_arrival]] } {
     error "views_sdc: the delivered SDC reached the helper"
@@ -82,7 +70,7 @@ if { [info exists ::env(VIEWS_SDC_CHECK)] } {
   exit
 }
 
-# the project's SDC on the built tree
+# Read the project's SDC on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC_IN)
 if { ![array exists ::clock_arrival::chosen] } {
@@ -97,7 +85,7 @@ foreach key [array names ::clock_arrival::chosen] {
   dict set chosen $clock $label
 }
 
-# how far each chosen pin lies from the mean
+# Report each reference pin against the mean
 dict for {clock label} $chosen {
   lassign [::clock_arrival::measure $clock] name pins means
   set pin $::clock_arrival::chosen($clock,$label)
@@ -110,7 +98,7 @@ dict for {clock label} $chosen {
 }
 write_lines $::env(VIEWS_SDC_SLACKS) [port_slacks $corners]
 
-# write the delivered SDC
+# Write the delivered SDC
 set stream [open $::env(VIEWS_SDC_IN)]
 set lines [split [read $stream] "\n"]
 close $stream
@@ -126,7 +114,7 @@ foreach line $lines {
     if { ![dict exists $chosen $clock] } {
       error "views_sdc: no reference pin for $clock"
     }
-    # escape the bus brackets, which get_pins would read as a pattern
+    # Escape bus brackets, which get_pins reads as a pattern
     set label [dict get $chosen $clock]
     if { ![string match {*\\\[*} $label] } {
       set label [string map {[ \\[ ] \\]} $label]
