@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row below is a case that broke the
 plan, the change that followed and what covers it now. Rows 11 and 12 come
 from a second reading of the plan and the requirements. Row 13 comes from
-the first detailed routes, which changed the floorplan, and rows 14 to 16
-from a review of the changed floorplan against the requirements. Bench runs are named
+the first detailed routes, which changed the floorplan, rows 14 to 16
+from a review of the changed floorplan against the requirements, and rows
+17 to 21 from a review of the block as built at commit 367c62b. Bench runs are named
 by their ``+test`` plusarg.
 
 .. list-table::
@@ -169,9 +170,59 @@ by their ``+test`` plusarg.
      - The die is 2,570.40 / 1,717.44 = 1.4966 times as tall as wide, while
        the core is 1.5006. The requirement names the outline.
      - low
-     - None in this pass. The frozen outline is within 0.5% of 1.5 on both
-       the die and the core, and a die of exactly 1.5 would move the core.
+     - Closed by row 17.
      - ``make check-outline``
+   * - 17
+     - The die is 1,717.44 x 2,570.40 um (1.4966), while the chip reserves
+       a rectangle 1.5 times as tall as wide for each copy, and the four
+       copies abut on it.
+     - high
+     - The die margin east and west is six sites, so the frozen core sits
+       in a die of 1,713.60 x 2,570.40 um, exactly 1.5 (3,570 sites by 680
+       rows), 4,404,637 um2 against the specification's 4,405,000 um2.
+     - ``make check-outline`` holds the die's width to its height over 1.5
+       within one site and fails on a die eight sites wider
+       (``make check-rejects``); sign-off's ``die_area_um2`` goal
+   * - 18
+     - On nine inputs the block's wiring reached a gate on a lower layer
+       than any diode, and a top's antenna checker that reads the LEF's
+       largest figure would not see it. The pins stood at 1.44 um, and the
+       placer filled the south rows with each input's buffer, diode and
+       delay cell, so later diodes landed off the wire.
+     - high
+     - Each input's diode and buffer are fixed at its pin before global
+       placement, the diode nearest the edge, and nothing may size, move or
+       buffer them or the port's net. Each south interface names its pin
+       pitch. The second-diode round is gone.
+     - The abstract's antenna figures in ``make views``, which fail on an
+       input whose gate is reached below its diode
+   * - 19
+     - The stricter antenna reading ran an edited copy of the kit's antenna
+       deck by hand, outside sign-off.
+     - medium
+     - The reading is gone from the results and the flow. Sign-off's
+       antenna check is the antenna sign-off. It leaves out the SRAMs' own
+       metal behind their inputs, which stands as a ``tool:`` row in the
+       pending list, and the project's estimate of that metal decides the
+       diodes at SRAM inputs as a design margin.
+     - Sign-off's ``antenna`` check, and the fourth ECO round's report of
+       the estimate
+   * - 20
+     - Nothing on record showed what limits the clock on the signed-off
+       layout.
+     - medium
+     - The five worst setup paths (slow corner) and hold paths (fast
+       corner) of each mode are kept from the final sign-off, with the
+       units that they pass through.
+     - ``scripts/worst_paths.py`` on the sign-off run, kept in the run
+       records
+   * - 21
+     - The tree's insertion delay (2.488 ns against 2.7 ns) rested on a
+       balance done on the placement estimate, with 0.21 ns left.
+     - medium
+     - Insertion delay and skew are reported at every stage of the flow,
+       on sign-off's extraction where a round has one.
+     - ``make clock-stages`` in ``make signoff``
 
 The north corners of the die are about 3.4 mm of wire from the clock pin,
 and a stock tree may come close to the 2.7 ns insertion limit. The tree

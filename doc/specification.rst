@@ -419,8 +419,10 @@ The outline is measured on the frozen netlist by the floorplan script, after
 the buffers that ABC leaves are removed and before scan, clock tree and
 repair. It sums the area of every standard cell and macro, divides by 0.53,
 and takes a core 1.5 times as tall as wide on the site and row grid. The die
-adds one row and ten sites on every side. The flow settings hold the frozen
-core size, so that the floorplan no longer follows the netlist's area.
+adds one row north and south and six sites east and west, which makes it
+exactly 1.5 times as tall as wide, the rectangle that the chip reserves for
+each copy. The flow settings hold the frozen core size, so that the
+floorplan no longer follows the netlist's area.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +439,8 @@ core size, so that the floorplan no longer follows the netlist's area.
    * - Utilization at the floorplan
      - 52.97%
    * - Die
-     - 1,717.44 x 2,570.40 um, 4,414,508 um2, 1.4966 times as tall as wide
+     - 1,713.60 x 2,570.40 um, 4,404,637 um2, exactly 1.5 times as tall as
+       wide (3,570 sites by 680 rows)
 
 ECO rounds
 ----------
@@ -480,8 +483,45 @@ routed again. The fourth round adds antenna diodes at SRAM inputs.
 Antenna protection
 ------------------
 
-Every input port has an antenna diode fixed beside its pin from the
-floorplan on.
+Every input port has an antenna diode and a buffer fixed at its pin from
+the floorplan on, before anything else is placed. A wire of the top that
+ends on an input pin therefore meets the diode first, on the pin's own
+layer, and no gate of the block stands on the port's net but the buffer.
+Along the south edge the diodes (1.44 um wide) stand side by side in the
+row nearest the edge, each over its pin, and the buffers (``sg13g2_buf_2``,
+2.4 um wide) stand over their pins in the next two rows, alternately. Each
+south interface therefore has its own pin pitch of at least 1.44 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Interface
+     - Pins
+     - Pitch
+   * - Scan and test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
+     - 18
+     - 2.40 um
+   * - Resets and APB clock (``rst_core_n``, ``pclk``, ``presetn``)
+     - 3
+     - 4.80 um
+   * - Feature input (``feat_valid``, ``feat_data``, ``feat_ready``)
+     - 138
+     - 1.44 um
+   * - APB (``psel`` to ``pslverr``)
+     - 82
+     - 1.44 um
+   * - Track output (``trk_tvalid``, ``trk_tlast``, ``trk_tready``, ``trk_tdata``)
+     - 83
+     - 4.32 um
+
+On the west edge each ``pass_in`` pin's diode and buffer stand in the pin's
+own row, packed from the edge inward. The port cells, and the port's net
+between pin, diode and buffer, are never sized, moved or buffered by a
+later step. A clock port's diode joins its net once the tree is built,
+because the tree builders take every load of the clock's net, and the
+tree's first buffer stands beside the pin. The outputs are buffered by the
+placement step.
 
 The flow's antenna check, like sign-off's, reads an SRAM input's gate area
 from the SRAM's LEF, but not the metal that the SRAM's own wiring adds to
@@ -507,7 +547,7 @@ own metal and counts diffusion on a net's whole wiring, so the diodes are
 a design margin resting on the estimate. The round writes the ratios
 before and after to its report. It also reports every input port whose
 wiring joins a gate on a lower layer than its diode, and adds no diode
-there.
+there. The abstract's antenna figures fail ``make views`` on such a port.
 
 Hand-off views
 --------------

@@ -3,9 +3,11 @@
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 set net [[$block findBTerm presetn] getNet]
+$net setDoNotTouch 0
 set removed 0
 foreach iterm [$net getITerms] {
   if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" } {
+    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     incr removed
   }

@@ -6,6 +6,6 @@ read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set wider [expr { [$die xMax] + 8 * 480 }]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] $wider [$die yMax]]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] $wider [$die yMax]]
 puts "case: die widened to [expr { ($wider - [$die xMin]) / 1000.0 }] um"
 write_db $::env(CASE_OUTPUT)
