@@ -10,9 +10,7 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 # Metal5 and TopMetal1 have no cell pins, and the TopMetal1 tracks already
 # lie at the layer's wire pitch.
 set_global_routing_layer_adjustment Metal2 0.45
-# Metal3 keeps 20%: with 25% the global route of the 1.5 die ended with
-# seven gcells one horizontal track short, at store 2's channel mouth and
-# across the table block.
+# Metal3 keeps 20%, since it is under half used
 set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
