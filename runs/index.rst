@@ -560,3 +560,57 @@ is kept beside this table.
      - 0
      - 1.4445
      - Antenna diodes at SRAM inputs and input ports (eco-14)
+   * - place-10
+     - placement with the 1.5 die and each input's diode and buffer fixed at its pin (port_cells.tcl); flow SDC with scan_en free, worst path scan_en to a SAD register
+     - -1.701
+     - -30.48
+     - -0.283
+     - not run
+     - not run
+     -
+     - Global route on the 1.5 die
+   * - cts-20
+     - clock tree of place-10, repaired
+     - -0.040
+     - -0.43
+     - +0.050
+     -
+     -
+     -
+     - Global route on the 1.5 die
+   * - grt-24
+     - global route of cts-20, Metal3 reserve 25%, 30 congestion iterations: GRT-0116
+     -
+     -
+     -
+     - 12
+     -
+     -
+     - Global route on the 1.5 die
+   * - grt-25
+     - as grt-24 with a Metal3 reserve of 20%: GRT-0116
+     -
+     -
+     -
+     - 20
+     -
+     -
+     - Global route on the 1.5 die
+   * - grt-26
+     - as grt-25 with 60 congestion iterations, repaired
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Global route on the 1.5 die
+   * - grt-27
+     - as grt-25 with the core at the old die's place (margins 4.8 um west, 0.96 um east), from its own placement, 30 iterations: GRT-0116
+     -
+     -
+     -
+     - 11
+     -
+     -
+     - Global route on the 1.5 die

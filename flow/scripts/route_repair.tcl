@@ -1,13 +1,31 @@
 # Repair on the global routes
 
+# Bound the overflow left by the global route
+set overflow 0
+set congested 0
+if { [file exists $::global_route_congestion_report] } {
+  set stream [open $::global_route_congestion_report]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {overflow:(\d+)} $line -> tracks] } {
+      incr overflow $tracks
+      incr congested
+    }
+  }
+  close $stream
+}
+puts "Global route: $overflow tracks of overflow in $congested gcells"
+if { $overflow > $::env(CFM_GRT_MAX_OVERFLOW) } {
+  utl::error FLW 921 "Global route overflow of $overflow tracks is over $::env(CFM_GRT_MAX_OVERFLOW)"
+}
+
 # Repair slew, load and setup
 # Hold repair is left to the ECO rounds, which read extracted parasitics,
 # because it stalled on the scan paths here.
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design_helper
 repair_timing -setup -verbose
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
