@@ -116,10 +116,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_setup.tcl
 # The channel mouths of stores 1 and 2 and the table block are within one
 # horizontal track of full, and the overflow there swings from one
-# congestion iteration to the next (5 to 64 gcells on the 1.5 die). The
-# global route may end with some, which the detailed route clears, up to
-# CFM_GRT_MAX_OVERFLOW tracks in all (route_repair.tcl).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
+# congestion iteration to the next (5 to 64 gcells on the 1.5 die, 53 after
+# 60 iterations). The global route may end with some, which the detailed
+# route clears, up to CFM_GRT_MAX_OVERFLOW tracks in all (route_repair.tcl).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export CFM_GRT_MAX_OVERFLOW = 100
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
