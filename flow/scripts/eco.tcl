@@ -402,16 +402,21 @@ proc size_to_extracted_load { } {
           set choice $stem[lindex $sizes end]
         }
       }
-      # an input port's buffer is fixed at its pin and kept as it is
-      if { [[ord::get_db_block] findInst [get_full_name $inst]] ne "NULL"
-           && [[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch] } {
-        set choice ""
-      }
-      if { $choice ne "" } {
+      # an input port's buffer is fixed at its pin and kept as it is, so
+      # its loads get a buffer of their own
+      set kept [[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]
+      set net [get_nets -of_objects $pin]
+      if { $choice ne "" && !$kept } {
         replace_cell [get_full_name $inst] $choice
         incr sized
+      } elseif { $kept } {
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] \
+          -load_pins [get_pins -of_objects $net -filter "direction==input"] \
+          -buffer_name eco_load_buffer_$buffered -net_name eco_load_net_$buffered
+        dict set handled $driver 1
+        incr buffered
       } else {
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] \
           -buffer_name eco_load_buffer_$buffered -net_name eco_load_net_$buffered
         dict set handled $driver 1
         incr buffered
