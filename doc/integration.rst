@@ -3,37 +3,132 @@ Integration notes
 
 You place four copies of ``cfm`` in a row, west to east, one for each camera
 pair. Each copy is a flat hard macro with its own clock tree, power grid
-and scan chains. This page tells you how to connect and constrain it. The
-ports, registers and reset rules are in the Interface specification.
+and scan chains. This page tells you how to place, connect and constrain
+it. The ports, registers and reset rules are in the Interface
+specification. The outline and the pins are those that the flow builds
+now (run place-10). The timing, power and model figures marked eco-14 come
+from the last signed-off layout, on the old die of 1,717.44 um width; the
+block is not signed off on the new die yet, and the figures of its release
+will replace them.
 
-Abutment and the write bus
---------------------------
+Placement and abutment
+----------------------
 
-The 144-bit frame-buffer write bus enters on the west edge and leaves on the
-east edge of every copy, with one register inside. Every east pin lies at
-the same offset and on the same layer as its west pin (72 bits on Metal3
-and 72 on Metal5), so copies abut without routing between them. The bus
-budget is 4.65 ns on each side of the register, counted from the mean clock
-arrival at the block's registers, so the four copies must receive
-``clk_core`` in phase within the chip's own skew budget. The bus has no
-reset and keeps running while a copy is in reset.
+The block is 1,713.60 x 2,570.40 um (3,570 sites by 680 rows), exactly 1.5
+times as tall as wide, with its origin at the lower left corner. Place the
+copies in R0 side by side at a pitch of 1,713.60 um, with their south
+edges on one line, so that each copy's east edge touches the next copy's
+west edge. Do not mirror a copy.
+
+The 144-bit frame-buffer write bus enters on the west edge and leaves on
+the east edge of every copy, with one register inside. Every east pin lies
+at the same offset from the south edge and on the same layer as its west
+pin (``pass_in[71:0]`` and ``pass_out[71:0]`` on Metal3,
+``pass_in[143:72]`` and ``pass_out[143:72]`` on Metal5), so abutting
+copies join without routing between them. ``make check-pins`` holds the
+144 pairs to this. The bus budget is 4.65 ns on each side of the register,
+counted from the mean clock arrival at the block's registers, so adjacent
+copies must receive ``clk_core`` in phase within the chip's own skew
+budget. The bus has no reset and keeps running while a copy is in reset.
+
+Every other pin is on the south edge, on Metal2, under the logic column:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pins
+     - Count
+     - Pitch
+     - First pin, x
+   * - Scan and test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
+     - 18
+     - 2.40 um
+     - 802.08 um
+   * - ``clk_core``
+     - 1
+     -
+     - 856.80 um
+   * - Resets and APB clock (``rst_core_n``, ``pclk``, ``presetn``)
+     - 3
+     - 4.80 um
+     - 866.40 um
+   * - Feature input (``feat_valid``, ``feat_data``, ``feat_ready``)
+     - 138
+     - 1.44 um
+     - 886.56 um
+   * - APB (``psel`` to ``pslverr``)
+     - 81
+     - 1.44 um
+     - 1,126.56 um
+   * - Track output (``trk_tvalid``, ``trk_tlast``, ``trk_tready``, ``trk_tdata``)
+     - 83
+     - 4.32 um
+     - 1,306.56 um
+
+Supplies
+--------
+
+The supplies are ``VDD`` and ``VSS``. Their pins are the block's vertical
+TopMetal1 straps, 4 um wide, one pair every 60 um over the full height of
+the block. TopMetal2 belongs to the chip, and the block draws no shape on
+it (``make check-tm2``). Run horizontal TopMetal2 straps over the row of
+copies and drop vias onto every TopMetal1 strap.
+
+Sign-off measures the static IR drop with every TopMetal1 pin held at the
+ideal supply. On that assumption the block's own drop on eco-14 was
+0.162% (1.94 mV) on ``VSS`` and 0.090% (1.08 mV) on ``VDD`` at 128.5 mW
+for the sustained workload, against the specification's 3% per rail, so
+the block leaves about 2.8% of the supply to the chip's own grid down to
+the TopMetal1 pins. A strap that you
+do not feed moves current to its neighbours, and the figure holds only if
+every strap is fed.
 
 Clocks
 ------
 
-``clk_core`` (118 MHz) enters at the middle of the south edge, and ``pclk``
-(50 MHz) on the south edge too. The block's core clock tree has at most
-2.7 ns of insertion delay and 0.6 ns of skew at every corner. The Liberty
-views carry that latency, so you balance the chip's tree to the views.
+``clk_core`` (118 MHz) enters at the middle of the south edge and ``pclk``
+(50 MHz) just east of it. The block's core clock tree is built by the flow
+itself, with the same number of buffers above every register. Its
+insertion delay and skew at the block's registers, on the routed block's
+own extraction, were on eco-14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Insertion delay, latest (ns)
+     - Skew (ns)
+   * - ``func`` and ``shift``
+     - slow (1.08 V, 125 C)
+     - 2.488
+     - 0.439
+   * - ``func`` and ``shift``
+     - fast (1.32 V, -40 C)
+     - 1.272
+     - 0.307
+
+The Liberty models carry these latencies, so you balance the chip's tree to
+the models. Every copy is built from the same database, so the copies
+differ only by the chip's own clock skew between their ``clk_core`` pins;
+keep that spread within the chip's skew budget, since the write bus is timed
+from copy to copy. The APB clock's tree is left to the tree builder.
+
+On the new die the core clock's tree is not finished: on the routed
+extraction of a trial layout (route-11) its latest sink reads 3.204 ns at
+the slow corner, over the specification's 2.7 ns. Do not budget the chip's
+tree on it until the release gives its own figures.
 
 Resets
 ------
 
 Hold each reset low for at least 10 ``pclk`` cycles and 24 ``clk_core``
-cycles, with both clocks running. A core reset takes about 600 cycles to
-complete, because all four stores are cleared after it, and the copy then
-sends one closing beat on its track output before any frame. Tell the pose
-core to expect that empty frame.
+cycles (200 ns at the specified frequencies), with both clocks running. Each reset is asserted and released through a
+two-stage synchronizer in its own domain. A core reset takes about 600
+cycles to complete, because all four stores are cleared after it, and the
+copy then sends one closing beat on its track output before any frame.
+Tell the pose core to expect that empty frame.
 
 Feature and track ports
 -----------------------
@@ -48,30 +143,66 @@ The track output is an AXI4-Stream master. Holding ``trk_tready`` low
 pauses the block and, once its output buffer is full, delays ``feat_ready``
 for the next frame.
 
-Power
------
-
-The supplies are ``VDD`` and ``VSS``, on vertical TopMetal1 straps over the
-full height of the block. Connect them from TopMetal2, which the block
-leaves free for the chip. The block's static IR drop is held to 3% of the
-supply on each rail. The chip's own drop adds to it.
-
 Scan
 ----
 
-The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, run
-at 25 MHz in shift mode with ``scan_en`` and ``test_mode`` at 1 and both
-clocks in phase. Tie ``scan_en`` and ``test_mode`` to 0 in functional mode.
+The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``,
+1,526 or 1,527 flip-flops long, with a lockup latch where a chain passes from
+one clock to the other. Shift at 25 MHz in shift mode, with ``scan_en``
+and ``test_mode`` at 1 and both clocks in phase; ``make check-scan``
+shifts a pattern through every chain of the routed netlist. Tie
+``scan_en`` and ``test_mode`` to 0 in functional mode.
+
+Antennas
+--------
+
+Every input pin joins an antenna diode (``sg13g2_antennanp``, 2.02 um2 of
+diffusion) and then one buffer, both fixed at the pin in the row nearest
+the edge, before any other gate of the block. The abstract's pins carry
+antenna figures, which ``write_abstract_lef`` leaves out and ``make views``
+adds from the routed database: for each routing layer from the pin's own
+up to TopMetal1, the gate area (``ANTENNAGATEAREA``), the diffusion area
+(``ANTENNADIFFAREA``) and the block's own metal on that layer
+(``ANTENNAPARTIALMETALAREA``) that the pin reaches through the block's
+wiring on that layer and the layers below, as they stand when that layer is
+made. Cut areas are not given. ``make views`` fails when an input's gate is
+reached on a lower layer than its diode, so a top's wire on the pin's
+layer always meets the diode first. The 23 unused APB inputs
+(``paddr[1:0]``, ``pwdata[31:11]``) reach their diode and no gate. A layer
+without a figure on an output pin reaches no diffusion: a top's wire ending
+on an output pin is joined to the driver's diffusion from that layer up.
+
+In the array, each ``pass_in`` abuts a neighbour's ``pass_out`` with no
+wire of the top between them, so the two pins' partial metal areas are the
+wire that the gate sees on each layer.
+
+Timing models and hold
+----------------------
+
+The SRAMs' fast Liberty is characterised at -55 C, not -40 C, and the fast
+model rests on it. A Liberty arc holds one clock-to-output value, and the
+block's earliest and latest clock-to-output differ by the spread of the
+clock's early and late arrivals. The slow model carries the latest, which
+setup needs. In the typical and fast models each clocked output arc lies
+midway between the two, so that a hold check at the top reads up to half
+that spread more than the earliest clock-to-output: on eco-14 the fast
+model's clocked outputs were moved down by up to 30.8 ps from the latest,
+so it reads up to about 31 ps more than the earliest. Allow that
+much in your hold margin on paths that start at the block's outputs, or
+time hold at the top with the block's netlist and SPEF.
+
+The delivered SDC files count the port budgets from the mean clock arrival
+at the block's registers. Each names, as ``-reference_pin``, the register
+clock pin nearest that mean on the final layout, sets the clocks
+propagated and sources nothing, so it reads in any STA tool session.
 
 Hand-off views
 --------------
 
-The block is handed off as a GDS, a LEF abstract, the netlist, the SDC of
-each mode, the SPEF and Liberty models at the slow (1.08 V, 125 C), typical
-(1.20 V, 25 C) and fast (1.32 V, -40 C) corners, with the clock latency in
-the models. ``make views`` writes them to ``build/views``, and ``make
-check-model`` compares each model with the block's own timing at its
-corner.
+``make views`` writes the views to ``build/views`` from the last ECO round's
+database. The abstract and the three timing models are also kept in
+``views/`` once the block is released, and every ``make signoff`` then
+requires its rebuild to equal them.
 
 .. list-table::
    :header-rows: 1
@@ -79,94 +210,19 @@ corner.
    * - File
      - Contents
    * - ``cfm.gds``, ``cfm.lef``
-     - layout and abstract
+     - layout and abstract, with antenna figures
    * - ``cfm.v``, ``cfm_power.v``
      - netlist without and with supplies and physical cells
    * - ``cfm_func.sdc``, ``cfm_shift.sdc``
      - constraints of each mode
    * - ``cfm_slow.spef``, ``cfm_typ.spef``, ``cfm_fast.spef``
-     - parasitics, extracted with the platform's rules and scaled to the
-       corner
+     - parasitics at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+       fast (1.32 V, -40 C) corners, extracted with the platform's rules and
+       scaled to the corner
    * - ``cfm_slow.lib``, ``cfm_typ.lib``, ``cfm_fast.lib``
-     - timing models, each written with only its corner loaded; the
-       typical and fast models' clocked outputs centred between earliest
-       and latest
+     - timing models, each written with only its corner loaded, with the
+       clock latency of the tree as built
 
-The SRAMs' fast Liberty is characterised at -55 C, and the fast model
-rests on it. A model holds one clock-to-output value per arc, and the
-block's earliest and latest clock-to-output differ by the spread of the
-clock's early and late arrivals. The slow model carries the latest, which
-setup needs. In the fast model, where hold is judged, and in the typical
-model, each clocked output arc lies midway between the two: on eco-14 the
-fast model's clocked outputs were moved down by up to 30.8 ps from the
-latest, so that it reads up to about 31 ps more than the earliest
-clock-to-output, and ``make check-model`` finds it within 1.98% of the
-block's latest. Allow for the first in hold
-checks at the top. The delivered SDC files count the port budgets from
-the mean clock arrival, as the project's do through the sign-off command's
-helper: each names, as ``-reference_pin``, the register clock pin that the
-helper chose on the final layout with the three corners loaded (on eco-14
-``u_engine3.g_lane[1].u_sad.difference_q[34]$_DFF_PN0_/CLK`` for
-``clk_core``, within 2 ps of the mean at every corner, and
-``u_apb.prdata[3]$_DFFE_PN0P_/CLK`` for ``pclk``, within 0.3 ps), sets the
-clocks propagated and sources nothing. ``make views`` reads each again in
-a session without the helper and requires the worst setup and hold slack
-from the inputs and to the outputs at every corner to equal the project
-SDC's. The current views come
-from eco-14, on which the whole sign-off passes and the core clock's
-insertion delay and skew meet the plan's 2.7 ns and 0.6 ns (see the
-README); the models carry the latencies of the tree as built.
-
-Antennas
---------
-
-Every input has an antenna diode (``sg13g2_antennanp``, 2.02 um2 of
-diffusion) placed beside its pin. The abstract's pins carry antenna
-figures, which ``write_abstract_lef`` leaves out and
-``flow/scripts/views_antenna.tcl`` adds from the routed database: for each
-routing layer from the pin's own up to TopMetal1, the gate area
-(``ANTENNAGATEAREA``), the diffusion area (``ANTENNADIFFAREA``) and the
-block's own metal on that layer (``ANTENNAPARTIALMETALAREA``) that the pin
-reaches through the block's wiring on that layer and the layers below, as
-they stand when that layer is made. Cut areas are not given. A layer
-without a figure reaches none: a top's wire ending on an output pin is
-joined to the driver's diffusion from that layer up. The figures come from
-the cells' LEFs and the wiring alone; the 23 unused APB inputs
-(``paddr[1:0]``, ``pwdata[31:11]``) reach their diode and no gate.
-
-On 9 inputs the block's wiring joins a gate on a lower layer than any
-diode, so that a wire of the top on the pin's layer would charge that gate
-before a diode joins it. Each has a second diode between its pin and that
-gate (the fourth ECO round, ``make eco4``), which the full rows along the
-south edge pushed one or two rows off the wire. Their figures say so
-(gate area listed from the lower layer, diffusion only from the higher),
-and a checker that reads the layers sees it; OpenROAD's antenna checker
-takes the largest figure of any layer and does not. Join these pins from
-the diode's layer or above, or give the top's wire its own diode. From
-eco-14 (``make views``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gate reached on
-     - Diode reached on
-     - Inputs
-   * - Metal2
-     - Metal3
-     - ``feat_data[20]``, ``feat_data[25]``, ``feat_data[134]``,
-       ``paddr[6]``, ``paddr[8]``, ``paddr[10]``, ``paddr[11]``
-   * - Metal2
-     - Metal4
-     - ``feat_data[15]``
-   * - Metal3
-     - Metal4
-     - ``feat_data[19]``
-
-The SRAMs' inputs inside the block carry a diode where their wiring with
-the SRAM's own metal reached a ratio of 150 (31 inputs); a reading of the
-kit's antenna deck that counts a diffusion only from the layer that joins
-it finds no gate of the block over its limits (``runs/antenna_diodes.rst``).
-
-In an array, each ``pass_in`` abuts a neighbour's ``pass_out`` with no wire
-of the top between them; the two pins' partial metal areas are then the
-wire that the gate sees on each layer.
+No release of the new die is built yet. On eco-14 ``make check-model``
+found each model within 2.51% (slow), 1.65% (typical) and 1.98% (fast) of
+the block's own extracted timing at its corner, against 3%.

@@ -379,10 +379,18 @@ Routing
 Signals are routed on Metal2 to TopMetal1. The tree's trunk, made of the
 clock nets that drive no register, is routed on Metal4 to TopMetal1, and
 the leaf nets keep the signal layers. Global routing holds back 45% of
-Metal2, 25% of Metal3 and 10% of Metal4 for pin access, and nothing on
-Metal5 and TopMetal1. On place-8 these adjustments routed without overflow
-(grt-15), while 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5 left 184
-gcells of overflow after 30 rounds, mostly on Metal5 (grt-16).
+Metal2, 20% of Metal3 and 10% of Metal4 for pin access, and nothing on
+Metal5 and TopMetal1. On place-8, with 25% on Metal3, these adjustments
+routed without overflow (grt-15), while 0.65, 0.5, 0.15 and 0.15 on Metal2
+to Metal5 left 184 gcells of overflow after 30 rounds, mostly on Metal5
+(grt-16).
+
+The channel mouths of stores 1 and 2 and the table block stay within one
+horizontal track of full. On the 1.5 die the overflow there swung from
+round to round and ended at 8 to 53 tracks after 30 or 60 rounds (grt-24
+to grt-27, rebuild-1), so the global route may end with an overflow of up
+to 100 tracks, which the detailed route clears, and the flow stops above
+that.
 
 An SRAM's supply pins run its whole height on Metal4, and its own Metal4
 blockages leave gaps between them. The first detailed route (route-1)
@@ -509,7 +517,7 @@ south interface therefore has its own pin pitch of at least 1.44 um:
      - 138
      - 1.44 um
    * - APB (``psel`` to ``pslverr``)
-     - 82
+     - 81
      - 1.44 um
    * - Track output (``trk_tvalid``, ``trk_tlast``, ``trk_tready``, ``trk_tdata``)
      - 83

@@ -121,6 +121,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_setup.tcl
 # route clears, up to CFM_GRT_MAX_OVERFLOW tracks in all (route_repair.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export CFM_GRT_MAX_OVERFLOW = 100
+export CFM_GRT_INCREMENTAL_ROUNDS = 3
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The stock repair at global route is replaced by route_repair.tcl, which

@@ -451,7 +451,7 @@ set cells_before [cfm_eco_cells]
 # repair on the routed block, with the flow's routing layers
 remove_fillers
 source $::env(CFM_ROOT)/flow/scripts/global_route.tcl
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -congestion_iterations $::env(CFM_GRT_INCREMENTAL_ROUNDS)
 
 # balance the core clock's tree on the extraction
 # With CFM_ECO_CLOCK_WINDOW set to a time in ns, the early branches of the

@@ -96,7 +96,7 @@ port_report "before" [exposed_ports $cell_lefs $top_layer]
 set cells_before [cfm_eco_cells]
 remove_fillers
 source $::env(CFM_ROOT)/flow/scripts/global_route.tcl
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -congestion_iterations $::env(CFM_GRT_INCREMENTAL_ROUNDS)
 
 # Place a diode at each pin over the limit
 # It starts just outside the SRAM's pin edge, and the reroute's detailed

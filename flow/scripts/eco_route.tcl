@@ -30,7 +30,7 @@ proc cfm_eco_reroute { cells_before } {
   }
 
   # Connect and repair the changed nets
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_iterations $::env(CFM_GRT_INCREMENTAL_ROUNDS)
   repair_antennas -iterations 5 -ratio_margin 20
 
   # Find the changed cells and their neighbours

@@ -1,0 +1,50 @@
+Clean rebuilds on the 1.5 die
+=============================
+
+Each rebuild is one ``make signoff`` in a fresh clone of the named commit,
+with ``build/`` a new, empty folder, on cores 0 to 7 at eight threads. A
+scout (runs place-10, cts-20, grt-24 to grt-26, route-11 and eco-15) ran
+the same flow about half an hour ahead on cores 8 to 14, so that a stage
+that failed there could be fixed before the rebuild reached it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rebuild
+     - Commit
+     - Reached
+     - Why it stopped
+   * - (stopped by hand)
+     - ``eea072b``, ``aee2573``, ``a64b038``, ``850bbe1``, ``b95981f``
+     - synthesis to placement
+     - restarted to take fixes that the scout found: the clock ports'
+       diodes and the tree builders, the views' generator line, the bad
+       inputs of ``check-rejects``, the Metal3 reserve
+   * - rebuild-1
+     - ``5671af2``
+     - global route
+     - GRT-0116 after 60 congestion iterations, 53 tracks over (the scout,
+       from a placement with the clock ports' diodes joined, had reached
+       none)
+   * - rebuild-2
+     - ``f71da6b``
+     - @@REACHED@@
+     - @@WHY@@
+
+Stage times of rebuild-2, from its stamps: @@TIMES@@
+
+What the rebuilds showed
+------------------------
+
+The global route ends with an overflow that swings from iteration to
+iteration at the same few channel mouths (run record: global route on the
+1.5 die), so the flow now lets it end with up to 100 tracks of overflow.
+Rebuild-2's global route ended with 27 tracks in 27 gcells after 30
+iterations (547 s). @@ROUTE@@
+
+The scout's first ECO round stopped with ``RSZ-3003 insertBufferAfterDriver:
+Failed to insert buffer after driver for net scan_in_6__port``: the sizing
+on the extracted load tried to buffer the output of a port buffer, which is
+not to be touched. It now buffers that buffer's loads instead (commit
+``e3a22c4``). Rebuild-2 was started before that fix, so its ECO rounds
+can stop there too.
