@@ -389,8 +389,10 @@ The channel mouths of stores 1 and 2 and the table block stay within one
 horizontal track of full. On the 1.5 die the overflow there swung from
 round to round and ended at 8 to 53 tracks after 30 or 60 rounds (grt-24
 to grt-27, rebuild-1), so the global route may end with an overflow of up
-to 100 tracks, which the detailed route clears, and the flow stops above
-that.
+to 100 tracks, which the detailed route must clear, and the flow stops
+above that. Incremental global routes then run 3 congestion rounds, and
+where overflow is left, the antenna repair waits for the ECO rounds,
+because its reroutes over the congested routes did not finish.
 
 An SRAM's supply pins run its whole height on Metal4, and its own Metal4
 blockages leave gaps between them. The first detailed route (route-1)

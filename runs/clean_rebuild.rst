@@ -28,10 +28,14 @@ that failed there could be fixed before the rebuild reached it.
        none)
    * - rebuild-2
      - ``f71da6b``
-     - @@REACHED@@
-     - @@WHY@@
+     - global route, antenna repair
+     - stopped by hand after 33 minutes in the antenna repair's reroutes
+       (below); its scout twin (same placement, cores 8 to 14) had spent 45
+       minutes there
 
-Stage times of rebuild-2, from its stamps: @@TIMES@@
+Stage times of rebuild-2, from its stamps and log: synthesis to
+floorplan 1 minute, placement 7 minutes, clock tree 4 minutes, first
+global route 585 s, ``repair_design`` on the global routes 487 s.
 
 What the rebuilds showed
 ------------------------
@@ -40,7 +44,13 @@ The global route ends with an overflow that swings from iteration to
 iteration at the same few channel mouths (run record: global route on the
 1.5 die), so the flow now lets it end with up to 100 tracks of overflow.
 Rebuild-2's global route ended with 27 tracks in 27 gcells after 30
-iterations (547 s). @@ROUTE@@
+iterations. The antenna repair that follows inserted 674 diodes and then
+did not return: a stack of the scout twin showed it in FastRoute's maze
+routing (``GlobalRouter::repairAntennas``, ``updateDirtyRoutes``,
+``FastRouteCore::mazeRouteMSMD``), since an incremental route runs 50
+congestion rounds unless told otherwise and the overflow never clears. The
+incremental routes of the step and of the ECO rounds now run 3 rounds
+(``CFM_GRT_INCREMENTAL_ROUNDS``, commit ``198c9f6``).
 
 The scout's first ECO round stopped with ``RSZ-3003 insertBufferAfterDriver:
 Failed to insert buffer after driver for net scan_in_6__port``: the sizing

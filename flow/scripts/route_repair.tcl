@@ -32,7 +32,13 @@ report_tns -digits 3
 
 # Repair antennas with a 20% margin
 # The detailed routes differ from the guides, and each later repair costs
-# another detailed route.
-repair_antennas -iterations 5 -ratio_margin 20
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+# another detailed route. Where the global route left overflow, the
+# repair's reroutes ran for over an hour in the congestion rounds, so the
+# ECO rounds repair the antennas on the detailed route instead.
+if { $overflow == 0 } {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+} else {
+  puts "Global route: antenna repair left to the ECO rounds"
+}
