@@ -181,8 +181,9 @@ by their ``+test`` plusarg.
        in a die of 1,713.60 x 2,570.40 um, exactly 1.5 (3,570 sites by 680
        rows), 4,404,637 um2 against the specification's 4,405,000 um2.
      - ``make check-outline`` holds the die's width to its height over 1.5
-       within one site and fails on a die eight sites wider
-       (``make check-rejects``); sign-off's ``die_area_um2`` goal
+       within one site (passes on place-10) and fails on a die eight sites
+       wider, the bad input of ``make check-rejects``; sign-off's
+       ``die_area_um2`` goal
    * - 18
      - On nine inputs the block's wiring reached a gate on a lower layer
        than any diode, and a top's antenna checker that reads the LEF's
@@ -195,7 +196,8 @@ by their ``+test`` plusarg.
        buffer them or the port's net. Each south interface names its pin
        pitch. The second-diode round is gone.
      - The abstract's antenna figures in ``make views``, which fail on an
-       input whose gate is reached below its diode
+       input whose gate is reached below its diode; not yet run on a routed
+       layout with the fixed port cells
    * - 19
      - The stricter antenna reading ran an edited copy of the kit's antenna
        deck by hand, outside sign-off.
@@ -214,15 +216,17 @@ by their ``+test`` plusarg.
      - The five worst setup paths (slow corner) and hold paths (fast
        corner) of each mode are kept from the final sign-off, with the
        units that they pass through.
-     - ``scripts/worst_paths.py`` on the sign-off run, kept in the run
-       records
+     - ``scripts/worst_paths.py`` on a sign-off run (tried on eco-14's);
+       the signed-off layout of the new die has none yet
    * - 21
      - The tree's insertion delay (2.488 ns against 2.7 ns) rested on a
        balance done on the placement estimate, with 0.21 ns left.
      - medium
      - Insertion delay and skew are reported at every stage of the flow,
        on sign-off's extraction where a round has one.
-     - ``make clock-stages`` in ``make signoff``
+     - ``make clock-stages`` in ``make signoff``; on the trial route-11
+       the tree read 3.204 ns on the routed extraction, so the late branch
+       still needs its repair (open)
 
 The north corners of the die are about 3.4 mm of wire from the clock pin,
 and a stock tree may come close to the 2.7 ns insertion limit. The tree

@@ -614,3 +614,48 @@ is kept beside this table.
      -
      -
      - Global route on the 1.5 die
+   * - route-11
+     - detailed route of grt-26, fill, GDS; own clock check on sign-off's extraction: 3.204 ns, skew 1.369 ns (slow); 0.810 ns skew (fast)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Core clock tree on the 1.5 die
+   * - eco-15
+     - first ECO round on route-11: clock balance took the sinks to 2.416 to 3.162 ns, then RSZ-3003 on a port buffer's net (fixed in e3a22c4); stopped
+     - -5.994 before (flow, test ports free)
+     -
+     - -0.877 before (flow)
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - rebuild-1
+     - make signoff from an empty build folder at 5671af2: global route, 60 iterations, GRT-0116
+     -
+     -
+     -
+     - 53
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - rebuild-2
+     - make signoff from an empty build folder at f71da6b: global route ended with overflow allowed, antenna repair did not return; stopped
+     -
+     -
+     -
+     - 27
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - grt-28
+     - rebuild-2's placement, incremental routes at 3 congestion rounds (198c9f6): antenna repair still did not return; stopped
+     -
+     -
+     -
+     - 27
+     -
+     -
+     - Clean rebuilds on the 1.5 die

@@ -19,10 +19,13 @@ pink, pass-through flops in white.*
 of exactly 1.5 times as tall as wide (1,713.60 x 2,570.40 um) and fixes
 each input's antenna diode and buffer at its pin before placement. No
 `make signoff` from an empty build folder has yet run through to its end
-on this flow: the clean rebuilds of this pass stopped in the global route
-(runs `grt-24`, `grt-25`, `grt-27`) and, on the scout's layout, the core
-clock's tree misses its 2.7 ns insertion delay on the routed extraction
-(3.204 ns on `route-11`, `runs/clock_tree_1p5_die.rst`). See Status.
+on this flow. On the new placement the global route ends with a small
+overflow at the channel mouths of stores 1 and 2 and over the table block
+(12 to 53 tracks, `runs/global_route_1p5_die.rst`), and the repairs that
+reroute over it did not finish (`runs/clean_rebuild.rst`). On a trial
+layout whose global route had cleared, the core clock's tree missed its
+2.7 ns insertion delay on the routed extraction (3.204 ns on `route-11`,
+`runs/clock_tree_1p5_die.rst`). See Status.
 
 The table below gives the last layout that was signed off, built by commit
 `2de9758` on the old die of 1,717.44 x 2,570.40 um (runs `cts-19`,
@@ -145,12 +148,14 @@ Open:
 
 - No `make signoff` from an empty build folder has run to its end on this
   flow, so the block is not signed off at this commit, and release 1.0 is
-  not made. The clean rebuilds stopped in the global route at GRT-0116
-  (12, 20 and 53 tracks of overflow at the channel mouths of stores 1 and
-  2 and over the table block, `runs/global_route_1p5_die.rst`); the flow
-  now allows the global route to end with up to 100 tracks of overflow for
-  the detailed route to clear, which the last clean rebuild reached (27
-  tracks) but whose detailed route and ECO rounds are not yet judged.
+  not made. The global route on the new placement ends with 12 to 53
+  tracks of overflow (GRT-0116 at 30 and 60 congestion rounds). The flow
+  now lets it end with up to 100 tracks, and then the antenna repair's
+  reroutes over the congested routes did not return in 45 minutes, so the
+  antenna repair now waits for the ECO rounds where overflow is left. That
+  last flow has not yet been run through the detailed route and the ECO
+  rounds (`runs/clean_rebuild.rst`). The overflow's cause at those gcells
+  (their capacity did not follow the Metal3 reserve) was not found.
 - The core clock's tree misses 2.7 ns on the routed extraction of the
   scout's layout (`route-11`: 3.204 ns, skew 1.369 ns slow, 0.810 ns fast),
   behind detoured tree nets over the table block
