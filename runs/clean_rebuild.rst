@@ -58,3 +58,16 @@ on the extracted load tried to buffer the output of a port buffer, which is
 not to be touched. It now buffers that buffer's loads instead (commit
 ``e3a22c4``). Rebuild-2 was started before that fix, so its ECO rounds
 can stop there too.
+
+Run grt-29 took rebuild-2's placement through the global route with the
+antenna repair left to the ECO rounds (commit ``f9dd6a9``): the step took
+28 minutes (first route 614 s, ``repair_design`` 608 s) and ended with 27
+tracks of overflow. Its detailed route (route-12) converged to no
+violation in 14 iterations, against 10 on route-10:
+
+::
+
+   violations by iteration: 40084, 10821, 9342, 483, 172, 124, 121, 61, 41, 41, 14, 4, 4, 0
+
+The ECO rounds on it have not run, so whether their incremental global
+routes and antenna repairs finish over the overflow is not known.

@@ -659,3 +659,21 @@ is kept beside this table.
      -
      -
      - Clean rebuilds on the 1.5 die
+   * - grt-29
+     - rebuild-2's placement with the antenna repair left to the ECO rounds (f9dd6a9), 28 minutes
+     -
+     -
+     -
+     - 27
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - route-12
+     - detailed route of grt-29: no violation after 14 iterations
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Clean rebuilds on the 1.5 die

@@ -152,9 +152,11 @@ Open:
   tracks of overflow (GRT-0116 at 30 and 60 congestion rounds). The flow
   now lets it end with up to 100 tracks, and then the antenna repair's
   reroutes over the congested routes did not return in 45 minutes, so the
-  antenna repair now waits for the ECO rounds where overflow is left. That
-  last flow has not yet been run through the detailed route and the ECO
-  rounds (`runs/clean_rebuild.rst`). The overflow's cause at those gcells
+  antenna repair now waits for the ECO rounds where overflow is left. With
+  that, the global route step of the clean rebuild's placement finished
+  (27 tracks) and its detailed route reached no violation in 14 iterations
+  (`route-12`); the ECO rounds have not yet run on it
+  (`runs/clean_rebuild.rst`). The overflow's cause at those gcells
   (their capacity did not follow the Metal3 reserve) was not found.
 - The core clock's tree misses 2.7 ns on the routed extraction of the
   scout's layout (`route-11`: 3.204 ns, skew 1.369 ns slow, 0.810 ns fast),
