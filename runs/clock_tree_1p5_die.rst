@@ -70,3 +70,20 @@ extraction (repeaters or a split on the detoured nets) rather than a delay
 of the early ones, and groups that do not straddle the table SRAMs. The
 clean rebuild's own global route, with 30 iterations and a bounded
 overflow, is read in its record.
+
+Route-12, the detailed route of the clean rebuild's placement after a
+global route of 30 rounds (grt-29), reads on the flow's own extraction
+(``6_final.spef``; sign-off's extraction of it was not run):
+
+::
+
+   clock: func slow: SRAM clock pins at 1.864 to 2.552 ns, other sinks at 1.749 to 2.709 ns
+   clock: MISS func slow: insertion delay 2.709 ns over 2.7 ns
+   clock: MISS func slow: skew 0.960 ns over 0.6 ns
+   clock: MISS func fast: skew 0.694 ns over 0.6 ns
+
+That is 0.5 ns better than route-11, which points at the 60 rounds of
+grt-26 for much of the detour, but it still misses 2.7 ns before any ECO
+round, and sign-off's extraction has read later than the flow's on every
+earlier layout. The late branch's repair stays open.
+

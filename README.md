@@ -158,9 +158,11 @@ Open:
   (`route-12`); the ECO rounds have not yet run on it
   (`runs/clean_rebuild.rst`). The overflow's cause at those gcells
   (their capacity did not follow the Metal3 reserve) was not found.
-- The core clock's tree misses 2.7 ns on the routed extraction of the
-  scout's layout (`route-11`: 3.204 ns, skew 1.369 ns slow, 0.810 ns fast),
-  behind detoured tree nets over the table block
+- The core clock's tree misses 2.7 ns on the routed extraction: 3.204 ns
+  and 1.369 ns of skew at the slow corner on sign-off's extraction of the
+  trial `route-11` (global route of 60 rounds), behind detoured tree nets
+  over the table block, and 2.709 ns and 0.960 ns on the flow's own
+  extraction of `route-12` (30 rounds), before any ECO round
   (`runs/clock_tree_1p5_die.rst`). The ECO rounds' balance can only delay
   early branches; the late branch needs repair on the routed extraction.
 - The abstract's antenna figures on the new port cells, the worst paths of
