@@ -21,11 +21,12 @@ each input's antenna diode and buffer at its pin before placement. No
 `make signoff` from an empty build folder has yet run through to its end
 on this flow. On the new placement the global route ends with a small
 overflow at the channel mouths of stores 1 and 2 and over the table block
-(12 to 53 tracks, `runs/global_route_1p5_die.rst`), and the repairs that
-reroute over it did not finish (`runs/clean_rebuild.rst`). On a trial
-layout whose global route had cleared, the core clock's tree missed its
-2.7 ns insertion delay on the routed extraction (3.204 ns on `route-11`,
-`runs/clock_tree_1p5_die.rst`). See Status.
+(12 to 53 tracks, `runs/global_route_1p5_die.rst`). The flow now lets it
+end with that overflow, and the detailed route clears it (`route-12`), but
+the ECO rounds have not yet run on such a route (`runs/clean_rebuild.rst`).
+The core clock's tree misses its 2.7 ns insertion delay on the routed
+extraction (2.709 ns on `route-12` before any ECO round, 3.204 ns on the
+trial `route-11`, `runs/clock_tree_1p5_die.rst`). See Status.
 
 The table below gives the last layout that was signed off, built by commit
 `2de9758` on the old die of 1,717.44 x 2,570.40 um (runs `cts-19`,
