@@ -404,7 +404,7 @@ proc size_to_extracted_load { } {
       }
       # an input port's buffer is fixed at its pin and kept as it is, so
       # its loads get a buffer of their own
-      set kept [[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]
+      set kept [[sta::sta_to_db_inst $inst] isDoNotTouch]
       set net [get_nets -of_objects $pin]
       if { $choice ne "" && !$kept } {
         replace_cell [get_full_name $inst] $choice
