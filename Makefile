@@ -121,10 +121,9 @@ $(eval $(call eco_round,eco3,eco2,eco2))
 
 # antenna diodes
 # The fourth round adds an antenna diode at each SRAM input whose ratio,
-# read with the SRAM's own metal, is over the limit in flow/eco4.mk, and
-# beside the first gate of each input port whose wiring joins that gate
-# below the port's diode, and routes those nets again; it needs no
-# parasitics.
+# read with the SRAM's own metal, is over the limit in flow/eco4.mk, routes
+# those nets again and reports any input port whose wiring reaches a gate
+# below the port's diode; it needs no parasitics.
 include flow/eco4.mk
 eco4_from = CFM_ECO_SOURCE=$(abspath $(FLOW_BUILD))/results/ihp-sg13g2/cfm/eco3/6_final.odb
 $(STAMPS)/eco4.hash: $(STAMPS)/eco3.done

@@ -30,8 +30,11 @@ proc cfm_eco_reroute { cells_before } {
   }
 
   # Connect and repair the changed nets
+  # repair_antennas allows congestion only when told: without the flag it
+  # marks the guides of an overflowed route as congested, and the detailed
+  # router then refuses them (DRT-0352).
   global_route -end_incremental -allow_congestion -congestion_iterations $::env(CFM_GRT_INCREMENTAL_ROUNDS)
-  repair_antennas -iterations 5 -ratio_margin 20
+  repair_antennas -iterations 5 -ratio_margin 20 -allow_congestion
 
   # Find the changed cells and their neighbours
   # A new cell that abuts an unchanged one can take its pin's access point,
@@ -114,7 +117,7 @@ proc cfm_eco_reroute { cells_before } {
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter $iterations -verbose 1]
   detailed_route {*}$route_args
   for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
   }
 
