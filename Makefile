@@ -13,14 +13,14 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_SETTINGS = flow/config.mk constraints/cfm_func.sdc
 synth_inputs = $(RTL_FILES) $(FLOW_SETTINGS)
 FLOORPLAN_SCRIPTS = floorplan floorplan_plan make_tracks fastroute scan_replace pins macro_place cut_rows port_cells pdn check_supplies
-PLACE_SCRIPTS = floorplan_plan scan_stitch check_placed
+PLACE_SCRIPTS = floorplan_plan mouth_hold scan_stitch check_placed
 CTS_SCRIPTS = clock_tree clock_trunk clock_gate_split clock_repair
 GRT_SCRIPTS = global_route_setup global_route route_repair
 floorplan_inputs = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS:%=flow/scripts/%.tcl)
 place_inputs = $(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS) $(PLACE_SCRIPTS:%=flow/scripts/%.tcl)
 cts_inputs = $(RESULTS)/3_place.odb $(FLOW_SETTINGS) $(CTS_SCRIPTS:%=flow/scripts/%.tcl)
 grt_inputs = $(RESULTS)/4_cts.odb $(FLOW_SETTINGS) $(GRT_SCRIPTS:%=flow/scripts/%.tcl)
-route_inputs = $(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)
+route_inputs = $(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) flow/scripts/clock_ndr.tcl
 ECO_SCRIPTS = eco eco_route clock_balance global_route
 eco_inputs = $(RESULTS)/6_final.odb $(FLOW_SETTINGS) $(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco.mk
 eco2_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco/6_final.odb $(FLOW_SETTINGS) \

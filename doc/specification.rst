@@ -270,6 +270,16 @@ Before it places anything, the floorplan script checks that every channel
 keeps at least 70 um for its store's registers and that the match tables
 fit above the south band in the south half of the core.
 
+During global placement the last 60 um of each store channel, at its east
+mouth, holds fixed placeholder cells, which are taken out again before
+legalization, so that the placer leaves those gcells to the wires that
+enter the channel while repair and legalization may still use them. On the
+1.5 die the placer had filled the mouths with logic, and the global route
+ended 27 tracks over there (grt-29); with the placeholders it ended 2
+tracks over (grt-32). A soft placement blockage would keep the placer out
+as well, but the global placer counted such blockages into the
+pass-through register's region and stopped (GPL-0301).
+
 Power grid
 ~~~~~~~~~~
 
@@ -378,7 +388,16 @@ Routing
 
 Signals are routed on Metal2 to TopMetal1. The tree's trunk, made of the
 clock nets that drive no register, is routed on Metal4 to TopMetal1, and
-the leaf nets keep the signal layers. Global routing holds back 45% of
+the leaf nets keep the signal layers. After the global route and before
+the detailed route, the nets driven by the tree's own nodes and repeaters
+take a rule of twice the width and twice the spacing on Metal4 and Metal5
+(``cfm_clock_trunk``). Their routes detour round the memory column by up to
+four times their span, and at the minimum width one such net gave 0.55 ns
+of wire delay; on one global route the wide rule took the latest
+register's clock from 2.838 to 2.541 ns at the slow corner on sign-off's
+extraction (route-12, route-13). Set before the global route, the rule was
+taken off net by net by the global router's congestion rounds wherever
+overflow was left (grt-31). Global routing holds back 45% of
 Metal2, 20% of Metal3 and 10% of Metal4 for pin access, and nothing on
 Metal5 and TopMetal1. On place-8, with 25% on Metal3, these adjustments
 routed without overflow (grt-15), while 0.65, 0.5, 0.15 and 0.15 on Metal2

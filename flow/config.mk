@@ -80,6 +80,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/mouth_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_placed.tcl
 
@@ -130,6 +131,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route and fill
+# The clock tree's trunk nets take a wide rule before the detailed route
+# (clock_ndr.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_ndr.tcl
 # The route runs to convergence without antenna rounds. A round after the
 # clean route put wrong-way TopMetal1 jogs over the SRAMs and stalled at 87
 # violations, so the antennas left by the route are repaired in the ECO.

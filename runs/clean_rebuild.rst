@@ -32,6 +32,34 @@ that failed there could be fixed before the rebuild reached it.
      - stopped by hand after 33 minutes in the antenna repair's reroutes
        (below); its scout twin (same placement, cores 8 to 14) had spent 45
        minutes there
+   * - rebuild-3
+     - ``e6c36a8``
+     - placement
+     - stopped by hand after the scout's first ECO round (eco-16) stopped
+       on an ``invalid command name "NULL"`` (below)
+   * - rebuild-4
+     - ``9db6e10``
+     - global route
+     - stopped by hand after the scout's first ECO round (eco-17) stopped
+       with ``DRT-0352 Input route guides are congested`` (below)
+   * - rebuild-5
+     - ``6cde352``
+     - global route
+     - its global route step ended with ``mv: cannot stat
+       .../5_1_grt.tmp.log``: the global route process of rebuild-4 had not
+       been stopped with it, since its command line named the checkout's
+       ``build/`` link and not the folder it pointed to, and it went on
+       writing through that link, which pointed to rebuild-5's folder once
+       the checkout was cloned again; it renamed rebuild-5's log when it
+       ended. A rebuild is now started in a process group of its own and
+       stopped by that group.
+   * - rebuild-6
+     - ``6cde352``
+     - detailed route
+     - stopped by hand after an hour: the scout's first ECO round (eco-18)
+       had by then spent over an hour in its detailed route, 10 to 16
+       minutes an iteration with 74 to 79 violations left, so that the four
+       rounds could not end within the session
 
 Stage times of rebuild-2, from its stamps and log: synthesis to
 floorplan 1 minute, placement 7 minutes, clock tree 4 minutes, first
@@ -71,3 +99,27 @@ violation in 14 iterations, against 10 on route-10:
 
 The ECO rounds on it have not run, so whether their incremental global
 routes and antenna repairs finish over the overflow is not known.
+
+The ECO rounds on an overflowed route
+-------------------------------------
+
+The scout ran the first ECO round on route-12 (cores 8 to 12, commit
+``e6c36a8`` and later).
+
+- eco-16 stopped at once after the clock balance: ``Error: eco.tcl, 479
+  invalid command name "NULL"``. The sizing on the extracted load looked a
+  port buffer up by its name as the timer writes it, with the brackets
+  escaped (``port_buffer_feat_data\[15\]``), which the database does not
+  find. It now takes the timer's own instance (commit ``9db6e10``).
+- eco-17 repaired the block (752 drivers sized and 75 nets buffered on the
+  extracted load, 304 hold buffers, 1,994 antenna diodes and 26 jumpers)
+  and then stopped at the detailed route: ``[ERROR DRT-0352] Input route
+  guides are congested``. ``repair_antennas`` sets the global router's
+  congestion allowance itself, off unless it is given
+  ``-allow_congestion``, and then marks the guides of a route with
+  overflow as congested, which the detailed router refuses. Both of the
+  round's antenna repairs now pass the flag (commit ``6cde352``).
+- eco-18, on commit ``6cde352``, passed that point. Its routed block read,
+  on sign-off's extraction and the flow's constraints, a worst setup
+  slack of -3.075 ns (1,265 endpoints), worst hold -0.683 ns, 913 slew and
+  531 capacitance misses and 715 antenna violations before the repair.

@@ -78,3 +78,30 @@ channel mouths, not the die's geometry. The earlier layouts needed 12
 iterations. The flow now allows 60 congestion iterations
 (``GLOBAL_ROUTE_ARGS``) and keeps the 20% Metal3 reserve of grt-26. Its
 detailed route and the ECO rounds are judged in the clean rebuild.
+
+Channel mouths held free during global placement
+------------------------------------------------
+
+The placement of rebuild-2 (picture of route-12's placement, read by eye)
+had logic up to the east end of every store channel, where the overflow
+stood. Run grt-32 (cores 7, 13 and 14) placed rebuild-2's synthesis again
+with fixed placeholder cells over the last 60 um of each store channel
+during global placement (``flow/scripts/mouth_hold.tcl``, 1,290
+``sg13g2_buf_16`` placeholders, removed in ``scan_stitch.tcl`` before
+legalization), then built the tree and routed globally with the flow's
+settings. The global route ended its 30 rounds with 2 tracks of overflow,
+against 27 on grt-29:
+
+::
+
+   Metal3          744391        354296           47.60%             0 /  0 /  0
+   Metal4          646878        204808           31.66%             0 /  1 /  1
+   Metal5         1141250        200141           17.54%             1 /  0 /  1
+   Total          3061079        997992           32.60%             1 /  1 /  2
+
+A first try with soft placement blockages over the same areas stopped in
+global placement: ``[ERROR GPL-0301] Utilization 256.044 % exceeds
+100%``, for the pass-through register's region, into which the placer had
+counted the blockages as fixed area (51,209 um2 in a region of 54,432
+um2). The placeholders are kept in the flow. Their detailed route and ECO
+rounds had not run when this was written.

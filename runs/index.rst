@@ -677,3 +677,102 @@ is kept beside this table.
      - 0
      -
      - Clean rebuilds on the 1.5 die
+   * - rebuild-3
+     - make signoff from an empty build folder at e6c36a8: stopped by hand at placement after eco-16
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - eco-16
+     - first ECO round on route-12 (e6c36a8): stopped on invalid command name "NULL" in the sizing on the extracted load
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - rebuild-4
+     - make signoff from an empty build folder at 9db6e10: stopped by hand at global route after eco-17
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - eco-17
+     - first ECO round on route-12 (9db6e10): stopped with DRT-0352 after the antenna repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - rebuild-5
+     - make signoff from an empty build folder at 6cde352: its global route log was renamed by rebuild-4's surviving process; failed
+     -
+     -
+     -
+     - 27
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - grt-30
+     - rebuild-2's clock tree, tree nets on Metal5 and TopMetal1 only: 1,764 tracks over on TopMetal1; stopped
+     -
+     -
+     -
+     - 1,832
+     -
+     -
+     - Clock trunk wires on the 1.5 die
+   * - grt-31
+     - as grt-30 with Metal4 again and a wide rule on the 882 trunk nets: the router took the rule off net by net (GRT-0273); stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock trunk wires on the 1.5 die
+   * - rebuild-6
+     - make signoff from an empty build folder at 6cde352: stopped by hand at detailed route, since the first ECO round alone would take over two hours (eco-18)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - eco-18
+     - first ECO round on route-12 (6cde352): its full reroute ended its 24 iterations with 11 violations after 2 hours, then its antenna rounds; stopped there
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - route-13
+     - detailed route of grt-29 with the wide rule on the clock trunk: no violation after 13 iterations; latest clock 2.541 ns (route-12: 2.838 ns) on sign-off's slow extraction
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Clock trunk wires on the 1.5 die
+   * - grt-32
+     - rebuild-2's synthesis with the store channels' mouths held free during global placement, through the global route
+     -
+     -
+     -
+     - 2
+     -
+     -
+     - Global route on the 1.5 die

@@ -1,5 +1,16 @@
 # Scan chains stitched by location
 
+# Remove the channel mouths' placeholders (mouth_hold.tcl)
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match cfm_mouth_* [$inst getName]] } {
+    odb::dbInst_destroy $inst
+    incr released
+  }
+}
+puts "Channel mouths: $released placeholders removed"
+
+
 set block [ord::get_db_block]
 set chain_count 8
 set band_height 40.0

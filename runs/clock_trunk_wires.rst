@@ -1,0 +1,116 @@
+Clock trunk wires on the 1.5 die
+================================
+
+Where the core clock's insertion delay goes on the routed layout of the
+clean rebuild's placement, and three changes to the clock's routing that
+were tried on it. The analysis ran outside the flow, on the database of
+route-12 (``6_final.odb``, commit ``f9dd6a9``) and sign-off's extraction
+of it at the slow corner (``signoff run --only parasitics``, made by the
+first ECO round of run eco-16), with the functional constraints and
+propagated clocks.
+
+Late sinks on route-12
+----------------------
+
+12,228 clock pins of ``clk_core`` were timed. The latest reads 2.838 ns
+from the port; 626 read 2.55 ns or later. They lie behind ten branches of
+the tree's third level, 452 of them below ``clktree_0_0``, the
+others below ``clktree_0_3`` and ``clktree_2_2``. The two latest paths,
+with the arrival at each tree buffer's input, its output and the next
+buffer's input (ns):
+
+::
+
+   clktree_0               in 0.661  out 0.820  next 1.375
+   clktree_repeat_2_15_1   in 1.375  out 1.774  next 1.801
+   clktree_0_0             in 1.801  out 1.984  next 2.011
+   ...
+   u_engine2.u_gate_stage1.u_cell_split15 (clock gate)  out 2.654
+   clktree_gate_leaf_2055  out 2.822, register at 2.825
+
+   clktree_2_2             in 1.024  out 1.197  next 1.356
+   clktree_2_2_3           in 1.356  out 1.614  next 1.627
+   clktree_2_2_3_0         in 1.627  out 1.789  next 1.984
+   clktree_2_2_3_0_0       in 1.984  out 2.258  next 2.399
+   u_engine2.u_gate_stage1.u_cell_split77 (clock gate)  out 2.675
+   clktree_gate_leaf_2114  out 2.835, register at 2.838
+
+The first path loses 0.555 ns on one wire (``clktree_0_net``) and 0.40 ns
+in the repeater behind it, which sees that wire's slow edge; the second
+loses 0.16 to 0.20 ns on each of three wires. These are detours, not long
+spans:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins span (um)
+     - Routed (um)
+     - Resistance, sum of segments (ohm)
+     - Capacitance (pF, before the corner's factor of 1.12)
+   * - ``clktree_0_net``
+     - 241 x 832
+     - 3,990
+     - 3,264
+     - 0.664
+   * - ``clktree_2_2_net``
+     - 386 x 548
+     - 2,287
+     - 1,713
+     - 0.368
+   * - ``clktree_2_2_3_0_net``
+     - 71 x 242
+     - 1,359
+     - 1,460
+     - 0.250
+
+The guides of ``clktree_0_net`` reach x = 1,706 um, the die's east edge,
+from pins between x = 567 and 809 um: the global router took the net east
+across the logic column and back. Its driver stands at the east mouth of
+store 1's channel (794, 830 um), one of the hot spots of the global
+route's overflow. The detailed route follows the guides.
+
+Changes tried
+-------------
+
+grt-30: the tree's nets on Metal5 and TopMetal1 only (``set_routing_layers
+-clock Metal5-TopMetal1``), so that they would cross the memory column on
+TopMetal1. The global route of rebuild-2's placement ended its 30 rounds
+with 1,764 tracks of overflow on TopMetal1 (1,832 in all, against 27 with
+Metal4 allowed); the tree's vertical runs do not fit in TopMetal1 between
+the supply straps. Stopped there.
+
+grt-31: a wide rule (``cfm_clock_trunk``: 0.40 um width and 0.42 um
+spacing on Metal4 and Metal5, twice the minimum) on the 882 nets driven by
+the tree's nodes and repeaters, set before the global route. After 30
+rounds with overflow left, the global router took the rule off one net
+(``GRT-0273 Disabled NDR (to reduce congestion) for net:
+clktree_0_2_3_0_0_net``) and ran 30 more, and again for the next net
+(``clktree_0_2_3_net``), about ten minutes a turn. Stopped after two
+turns: with overflow left at the channel mouths, it would go on net by
+net.
+
+route-13: the same rule set after the global route and before the
+detailed route (``flow/scripts/clock_ndr.tcl`` as ``PRE_DETAIL_ROUTE_TCL``),
+on grt-29's global route, cores 0 to 6 at eight threads. The detailed route
+converged to no violation in 13 iterations (46 minutes), against 14 for
+route-12 without the rule:
+
+::
+
+   violations by iteration: 50594, 12534, 10962, 704, 172, 141, 97, 7, 7, 2, 1, 1, 0
+
+The own clock check (``scripts/check_clock.py``) on sign-off's extraction
+of route-13, before any ECO round:
+
+::
+
+   clock: func slow: SRAM clock pins at 1.772 to 2.327 ns, other sinks at 1.703 to 2.541 ns; SRAM clock slew up to 0.061 ns
+   clock: func fast: SRAM clock pins at 0.803 to 1.159 ns, other sinks at 0.760 to 1.250 ns; SRAM clock slew up to 0.026 ns
+   clock: MISS func slow: skew 0.839 ns over 0.6 ns
+
+The latest register moved from 2.838 to 2.541 ns, inside the 2.7 ns
+limit. The skew (0.839 ns at the slow corner) is what the ECO rounds'
+balance, which delays the early branches to within 0.45 ns of the latest
+register, is there for; it has not run on this route. The wide rule is
+kept in the flow. The shift mode reads the same figures.
