@@ -87,3 +87,8 @@ grt-26 for much of the detour, but it still misses 2.7 ns before any ECO
 round, and sign-off's extraction has read later than the flow's on every
 earlier layout. The late branch's repair stays open.
 
+
+The analysis of route-12 on sign-off's extraction that followed (run
+record: clock trunk wires on the 1.5 die) found the late sinks behind
+detoured trunk nets, whose resistance a wide rule halves; with it the
+latest register read 2.541 ns on route-13.

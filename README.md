@@ -15,18 +15,20 @@ SRAM column over the full height on the west, engines 0 to 3 in red, orange, yel
 stores' registers in cyan, crossbar in blue, writer in teal, tracker in
 pink, pass-through flops in white.*
 
-**The block is not signed off at this commit.** The flow now builds a die
-of exactly 1.5 times as tall as wide (1,713.60 x 2,570.40 um) and fixes
-each input's antenna diode and buffer at its pin before placement. No
-`make signoff` from an empty build folder has yet run through to its end
-on this flow. On the new placement the global route ends with a small
-overflow at the channel mouths of stores 1 and 2 and over the table block
-(12 to 53 tracks, `runs/global_route_1p5_die.rst`). The flow now lets it
-end with that overflow, and the detailed route clears it (`route-12`), but
-the ECO rounds have not yet run on such a route (`runs/clean_rebuild.rst`).
-The core clock's tree misses its 2.7 ns insertion delay on the routed
-extraction (2.709 ns on `route-12` before any ECO round, 3.204 ns on the
-trial `route-11`, `runs/clock_tree_1p5_die.rst`). See Status.
+**The block is not signed off at this commit.** The flow builds a die of
+exactly 1.5 times as tall as wide (1,713.60 x 2,570.40 um) and fixes each
+input's antenna diode and buffer at its pin before placement. No `make
+signoff` from an empty build folder has yet run through to its end on this
+flow (`runs/clean_rebuild.rst`). The first ECO round on the new die's
+routed block (run `eco-18`) took over two hours in its detailed route,
+which ended with 11 violations, because the global route ends with
+overflow at the store channels' mouths. The flow now holds those mouths
+free during global placement, which took the global route's overflow from
+27 to 2 tracks (`grt-32`), and gives the clock trunk's nets a wide rule
+before the detailed route, which took the latest register's clock from
+2.838 ns to 2.541 ns, inside the 2.7 ns limit, on sign-off's extraction
+(`route-13`, `runs/clock_trunk_wires.rst`). Neither has yet run through the
+ECO rounds. See Status.
 
 The table below gives the last layout that was signed off, built by commit
 `2de9758` on the old die of 1,717.44 x 2,570.40 um (runs `cts-19`,
@@ -131,6 +133,10 @@ Closed:
   that puts a diode at each SRAM input that the project's estimate of the
   SRAM's own metal reads at 150 or more (specification, sections Clock
   tree, Routing, ECO rounds and Antenna protection)
+- The store channels' mouths held free during global placement, and the
+  clock trunk's nets on a wide rule from the detailed route on
+  (specification, sections Floorplan and Routing; each judged at one stage
+  so far, see Open)
 - The last signed-off layout, eco-14 of commit `2de9758` (old die): whole
   sign-off SIGNOFF PASS with 29 checks, every own check passing
   (`runs/signoff_runs.rst`, `runs/antenna_diodes.rst`)
@@ -148,30 +154,29 @@ Closed:
 Open:
 
 - No `make signoff` from an empty build folder has run to its end on this
-  flow, so the block is not signed off at this commit, and release 1.0 is
-  not made. The global route on the new placement ends with 12 to 53
-  tracks of overflow (GRT-0116 at 30 and 60 congestion rounds). The flow
-  now lets it end with up to 100 tracks, and then the antenna repair's
-  reroutes over the congested routes did not return in 45 minutes, so the
-  antenna repair now waits for the ECO rounds where overflow is left. With
-  that, the global route step of the clean rebuild's placement finished
-  (27 tracks) and its detailed route reached no violation in 14 iterations
-  (`route-12`); the ECO rounds have not yet run on it
-  (`runs/clean_rebuild.rst`). The overflow's cause at those gcells
-  (their capacity did not follow the Metal3 reserve) was not found.
-- The core clock's tree misses 2.7 ns on the routed extraction: 3.204 ns
-  and 1.369 ns of skew at the slow corner on sign-off's extraction of the
-  trial `route-11` (global route of 60 rounds), behind detoured tree nets
-  over the table block, and 2.709 ns and 0.960 ns on the flow's own
-  extraction of `route-12` (30 rounds), before any ECO round
-  (`runs/clock_tree_1p5_die.rst`). The ECO rounds' balance can only delay
-  early branches; the late branch needs repair on the routed extraction.
+  flow, so the block is not signed off at this commit and release 1.0 is
+  not made. Six clean rebuilds were started; the last four stopped on two
+  faults of the first ECO round on an overflowed route, which the scout
+  found and which are fixed (commits `9db6e10`, `6cde352`), on a process of
+  an earlier rebuild that wrote into the next one's folder, and on the
+  first ECO round's time (`eco-18`: over two hours, its full reroute ending
+  with 11 violations before its antenna rounds). The rebuild takes longer
+  than a session allows while the global route leaves overflow.
+- The two flow changes of commit `81e0ed3` are judged at one stage each:
+  the mouths held free at the global route (`grt-32`, 2 tracks of
+  overflow), the clock trunk's wide rule at the detailed route (`route-13`,
+  on the earlier global route with 27 tracks). Their detailed route and ECO
+  rounds together have not run. On `route-13` the core clock's skew is
+  0.839 ns at the slow corner before the ECO rounds' balance, which is
+  there to bring it within 0.6 ns; the balance has not run on it.
 - The abstract's antenna figures on the new port cells, the worst paths of
   the signed-off layout, and the views of a release are not yet made from
   a clean rebuild, so the abstract and the models are not committed and
   `[[rebuilt]]` names none.
 - Sign-off's antenna check leaves out the SRAMs' own metal behind their
-  inputs (pending row `antenna-sram`, a `tool:` row); the project's
+  inputs (pending row `antenna-sram`, a `tool:` row; tried again with
+  signoff 1.6d on `route-13`, where it read 694.1 against the estimate's
+  704.5 at one SRAM input); the project's
   estimate (`flow/scripts/sram_antenna.tcl`) stands in, leaving out cut
   areas and the cells' own Metal1.
 - The IR drop is measured with ideal supplies on every TopMetal1 pin, and
