@@ -196,8 +196,11 @@ by their ``+test`` plusarg.
        buffer them or the port's net. Each south interface names its pin
        pitch. The second-diode round is gone.
      - The abstract's antenna figures in ``make views``, which fail on an
-       input whose gate is reached below its diode; not yet run on a routed
-       layout with the fixed port cells
+       input whose gate is reached below its diode. On the routed layouts
+       route-12 and route-13 (no ECO round), 611 of the 612 pins pass and
+       ``feat_data[102]`` fails: its buffer's gate is reached on Metal2 and
+       its diode on Metal3, although both stand at the pin. How the
+       detailed route joins a port's cells is not yet controlled (open)
    * - 19
      - The stricter antenna reading ran an edited copy of the kit's antenna
        deck by hand, outside sign-off.

@@ -169,10 +169,16 @@ Open:
   rounds together have not run. On `route-13` the core clock's skew is
   0.839 ns at the slow corner before the ECO rounds' balance, which is
   there to bring it within 0.6 ns; the balance has not run on it.
-- The abstract's antenna figures on the new port cells, the worst paths of
-  the signed-off layout, and the views of a release are not yet made from
-  a clean rebuild, so the abstract and the models are not committed and
-  `[[rebuilt]]` names none.
+- The abstract's antenna figures on a routed layout with the new port
+  cells (`make views` on `route-12` and `route-13`, before any ECO round):
+  611 of 612 pins pass, and `feat_data[102]` fails, its buffer's gate
+  reached on Metal2 and its diode on Metal3, so the views step of `make
+  signoff` would stop there unless the ECO rounds' routes join it
+  otherwise. The detailed route's order of joining a port's cells is not
+  yet controlled.
+- The worst paths of the signed-off layout and the views of a release are
+  not yet made from a clean rebuild, so the abstract and the models are
+  not committed and `[[rebuilt]]` names none.
 - Sign-off's antenna check leaves out the SRAMs' own metal behind their
   inputs (pending row `antenna-sram`, a `tool:` row; tried again with
   signoff 1.6d on `route-13`, where it read 694.1 against the estimate's
