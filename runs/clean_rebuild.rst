@@ -123,3 +123,27 @@ The scout ran the first ECO round on route-12 (cores 8 to 12, commit
   on sign-off's extraction and the flow's constraints, a worst setup
   slack of -3.075 ns (1,265 endpoints), worst hold -0.683 ns, 913 slew and
   531 capacitance misses and 715 antenna violations before the repair.
+
+Port cells on the routed layouts
+--------------------------------
+
+The abstract's antenna figures (``flow/scripts/views_layout.tcl``, through
+``make views`` with ``VIEWS_ODB`` set to the route stage's database) were
+read on route-12 and route-13, the first routed layouts with every
+input's diode and buffer fixed at its pin. Both stop the views:
+
+::
+
+   Antenna figures: 612 pins
+   Antenna figures: 1 input pins reach a gate on a lower layer than their diode
+     feat_data[102] (gate on Metal2, diode on Metal3)
+
+On route-13 the pin's wire leaves the pin on Metal2 at x = 1,034.88 um,
+steps east round its neighbours' wires to x = 1,036.32 um and back to
+1,035.84 um, and reaches the buffer's input by a Via1 at y = 9.66 um; the
+diode, whose input lies on the pin's own track at x = 1,034.88 um, is
+joined only by a Metal3 bridge from that wire. Metal2 in the feature pins'
+field, three tracks a pin at the 1.44 um pitch, carries every pin's wire
+to its diode and buffer and the buffers' outputs north. How the route
+joins a port's cells is not yet controlled; a wider pitch for the feature
+pins, or a pre-route from each pin to its diode, was not tried.
