@@ -139,11 +139,14 @@ input's diode and buffer fixed at its pin. Both stop the views:
      feat_data[102] (gate on Metal2, diode on Metal3)
 
 On route-13 the pin's wire leaves the pin on Metal2 at x = 1,034.88 um,
-steps east round its neighbours' wires to x = 1,036.32 um and back to
-1,035.84 um, and reaches the buffer's input by a Via1 at y = 9.66 um; the
+steps east to x = 1,036.32 um and back to 1,035.84 um (what kept it off
+its own track was not found), and reaches the buffer's input by a Via1 at
+y = 9.66 um; the
 diode, whose input lies on the pin's own track at x = 1,034.88 um, is
-joined only by a Metal3 bridge from that wire. Metal2 in the feature pins'
-field, three tracks a pin at the 1.44 um pitch, carries every pin's wire
-to its diode and buffer and the buffers' outputs north. How the route
+joined only by a Metal3 bridge from that wire. The pin lies at the east
+edge of a VSS strap on TopMetal1 (x = 1,030.88 to 1,034.88 um), whose via
+stacks reach Metal1 every other row. Metal2 in the feature pins' field,
+three tracks a pin at the 1.44 um pitch, carries every pin's wire to its
+diode and buffer and the buffers' outputs north. How the route
 joins a port's cells is not yet controlled; a wider pitch for the feature
 pins, or a pre-route from each pin to its diode, was not tried.
