@@ -21,7 +21,7 @@ input's antenna diode and buffer at its pin before placement. No `make
 signoff` from an empty build folder has yet run through to its end on this
 flow (`runs/clean_rebuild.rst`). The first ECO round on the new die's
 routed block (run `eco-18`) took over two hours in its detailed route,
-which ended with 11 violations, because the global route ends with
+which ended with 11 violations, on a global route that had left
 overflow at the store channels' mouths. The flow now holds those mouths
 free during global placement, which took the global route's overflow from
 27 to 2 tracks (`grt-32`), and gives the clock trunk's nets a wide rule
