@@ -231,8 +231,8 @@ by their ``+test`` plusarg.
        the tree read 3.204 ns on the routed extraction, and 2.838 ns on
        route-12, behind trunk nets routed round the memory column. The
        trunk's nets now take a wide rule before the detailed route:
-       2.541 ns on route-13, before the ECO rounds' balance of the skew
-       (0.839 ns); not yet through a clean rebuild (open)
+       2.541 ns on route-13, but 2.837 ns on route-14, whose tree has a
+       node among the table SRAMs; not met (open)
 
 The north corners of the die are about 3.4 mm of wire from the clock pin,
 and a stock tree may come close to the 2.7 ns insertion limit. The tree

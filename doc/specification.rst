@@ -395,7 +395,10 @@ take a rule of twice the width and twice the spacing on Metal4 and Metal5
 four times their span, and at the minimum width one such net gave 0.55 ns
 of wire delay; on one global route the wide rule took the latest
 register's clock from 2.838 to 2.541 ns at the slow corner on sign-off's
-extraction (route-12, route-13). Set before the global route, the rule was
+extraction (route-12, route-13). It does not meet the 2.7 ns limit by
+itself: on route-14, with the channel mouths held free, the tree's upper
+node ``clktree_2_2`` stood among the table SRAMs, its net detoured on the
+wide rule, and the latest register read 2.837 ns. Set before the global route, the rule was
 taken off net by net by the global router's congestion rounds wherever
 overflow was left (grt-31). Global routing holds back 45% of
 Metal2, 20% of Metal3 and 10% of Metal4 for pin access, and nothing on

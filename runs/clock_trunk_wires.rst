@@ -114,3 +114,32 @@ limit. The skew (0.839 ns at the slow corner) is what the ECO rounds'
 balance, which delays the early branches to within 0.45 ns of the latest
 register, is there for; it has not run on this route. The wide rule is
 kept in the flow. The shift mode reads the same figures.
+
+route-14: grt-32's global route (the channel mouths held free during
+global placement) detailed-routed with the wide rule (commit ``81e0ed3``'s
+flow, cores 0 to 7, eight threads): no violation after 9 iterations in 31
+minutes:
+
+::
+
+   violations by iteration: 49339, 12141, 10972, 336, 84, 4, 1, 1, 0
+
+The own clock check on sign-off's extraction of it, before any ECO round:
+
+::
+
+   clock: func fast: SRAM clock pins at 0.843 to 1.289 ns, other sinks at 0.824 to 1.418 ns; SRAM clock slew up to 0.031 ns
+   clock: MISS func slow: insertion delay 2.837 ns over 2.7 ns
+   clock: MISS func slow: skew 1.021 ns over 0.6 ns
+
+On this placement the tree came out differently, and its latest branch runs
+through the table block: ``clktree_2_2`` stands at (1,084, 928) um, in the
+channel between the four table SRAMs, and its net, on the wide rule,
+routes 3,014 um for pins 428 x 533 um apart, with 0.345 ns on its wire to
+``clktree_2_2_2``; the net of ``clktree`` itself routes 2,441 um for pins
+138 x 600 um apart, in the corridor between the memory column and the
+tables. 648 sinks read 2.55 ns or later, 551 of them below ``clktree_2_2``.
+The wide rule therefore does not bring the insertion delay within 2.7 ns
+by itself: where the tree's nodes stand among the SRAMs, their nets still
+detour. Placing the tree's upper nodes clear of the table block and the
+corridor, or routing the trunk before the signals, was not tried.

@@ -776,3 +776,12 @@ is kept beside this table.
      -
      -
      - Global route on the 1.5 die
+   * - route-14
+     - detailed route of grt-32 with the wide rule on the clock trunk: no violation after 9 iterations (31 minutes); latest clock 2.837 ns, skew 1.021 ns on sign-off's slow extraction
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Clock trunk wires on the 1.5 die

@@ -6,7 +6,8 @@
 # width one of them gave 0.55 ns of wire delay (route-12). Twice the width
 # and twice the spacing on Metal4 and Metal5 halve their resistance: on the
 # same global route, the latest register's clock moved from 2.838 to
-# 2.541 ns at the slow corner on sign-off's extraction (route-13). The
+# 2.541 ns at the slow corner on sign-off's extraction (route-13); it does
+# not shorten a detour (route-14: 2.837 ns). The
 # rule is set after the global route, whose congestion rounds take a
 # net's wide rule off wherever overflow is left (GRT-0273), and before the
 # detailed route. The leaf nets, from the leaf buffers and the clock gates,

@@ -26,9 +26,11 @@ overflow at the store channels' mouths. The flow now holds those mouths
 free during global placement, which took the global route's overflow from
 27 to 2 tracks (`grt-32`), and gives the clock trunk's nets a wide rule
 before the detailed route, which took the latest register's clock from
-2.838 ns to 2.541 ns, inside the 2.7 ns limit, on sign-off's extraction
-(`route-13`, `runs/clock_trunk_wires.rst`). Neither has yet run through the
-ECO rounds. See Status.
+2.838 ns to 2.541 ns on one global route (`route-13`). On the placement
+with the mouths held free the tree came out differently, and its latest
+register read 2.837 ns again (`route-14`), behind trunk nets that detour
+round the table SRAMs (`runs/clock_trunk_wires.rst`): the core clock's
+insertion delay is not yet met. See Status.
 
 The table below gives the last layout that was signed off, built by commit
 `2de9758` on the old die of 1,717.44 x 2,570.40 um (runs `cts-19`,
@@ -133,10 +135,11 @@ Closed:
   that puts a diode at each SRAM input that the project's estimate of the
   SRAM's own metal reads at 150 or more (specification, sections Clock
   tree, Routing, ECO rounds and Antenna protection)
-- The store channels' mouths held free during global placement, and the
-  clock trunk's nets on a wide rule from the detailed route on
-  (specification, sections Floorplan and Routing; each judged at one stage
-  so far, see Open)
+- The store channels' mouths held free during global placement (global
+  route overflow 27 to 2 tracks, `grt-32`; the detailed route of `route-14`
+  converged in 9 iterations against 14), and the clock trunk's nets on a
+  wide rule from the detailed route on (specification, sections Floorplan
+  and Routing)
 - The last signed-off layout, eco-14 of commit `2de9758` (old die): whole
   sign-off SIGNOFF PASS with 29 checks, every own check passing
   (`runs/signoff_runs.rst`, `runs/antenna_diodes.rst`)
@@ -162,13 +165,17 @@ Open:
   first ECO round's time (`eco-18`: over two hours, its full reroute ending
   with 11 violations before its antenna rounds). The rebuild takes longer
   than a session allows while the global route leaves overflow.
-- The two flow changes of commit `81e0ed3` are judged at one stage each:
-  the mouths held free at the global route (`grt-32`, 2 tracks of
-  overflow), the clock trunk's wide rule at the detailed route (`route-13`,
-  on the earlier global route with 27 tracks). Their detailed route and ECO
-  rounds together have not run. On `route-13` the core clock's skew is
-  0.839 ns at the slow corner before the ECO rounds' balance, which is
-  there to bring it within 0.6 ns; the balance has not run on it.
+- The core clock's insertion delay on the routed extraction: 2.837 ns and
+  1.021 ns of skew at the slow corner on `route-14` (the mouths held free
+  and the wide rule together, before any ECO round), against 2.7 ns and
+  0.6 ns. The wide rule alone took `route-13` to 2.541 ns, but on
+  `route-14`'s placement the tree's node `clktree_2_2` stands among the
+  table SRAMs and its net routes 3,014 um for pins 428 x 533 um apart. The
+  ECO rounds' balance can only delay early branches. Placing the tree's
+  upper nodes clear of the table block and the corridor beside the memory
+  column, or routing the trunk before the signals, has not been tried.
+- The first ECO round on `route-14` (`eco-19`) was running when this was
+  written; no ECO round has finished on the new flow.
 - The abstract's antenna figures on a routed layout with the new port
   cells (`make views` on `route-12` and `route-13`, before any ECO round):
   611 of 612 pins pass, and `feat_data[102]` fails, its buffer's gate
