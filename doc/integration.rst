@@ -6,7 +6,7 @@ pair. Each copy is a flat hard macro with its own clock tree, power grid
 and scan chains. This page tells you how to place, connect and constrain
 it. The ports, registers and reset rules are in the Interface
 specification. The outline and the pins are those that the flow builds
-now (run place-10). The timing, power and model figures marked eco-14 come
+now (run place-11). The timing, power and model figures marked eco-14 come
 from the last signed-off layout, on the old die of 1,717.44 um width; the
 block is not signed off on the new die yet, and the figures of its release
 will replace them.
@@ -31,7 +31,10 @@ counted from the mean clock arrival at the block's registers, so adjacent
 copies must receive ``clk_core`` in phase within the chip's own skew
 budget. The bus has no reset and keeps running while a copy is in reset.
 
-Every other pin is on the south edge, on Metal2, under the logic column:
+Every other pin is on the south edge, on Metal2, under the logic column.
+The pitch is the least distance between pins: an input pin that would
+stand under a TopMetal1 supply strap, or on the track beside one, moves
+east to the next clear track.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +47,7 @@ Every other pin is on the south edge, on Metal2, under the logic column:
    * - Scan and test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
      - 18
      - 2.40 um
-     - 802.08 um
+     - 803.52 um
    * - ``clk_core``
      - 1
      -
@@ -60,7 +63,7 @@ Every other pin is on the south edge, on Metal2, under the logic column:
    * - APB (``psel`` to ``pslverr``)
      - 81
      - 1.44 um
-     - 1,126.56 um
+     - 1,131.36 um
    * - Track output (``trk_tvalid``, ``trk_tlast``, ``trk_tready``, ``trk_tdata``)
      - 83
      - 4.32 um

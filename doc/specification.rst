@@ -547,6 +547,15 @@ south interface therefore has its own pin pitch of at least 1.44 um:
      - 83
      - 4.32 um
 
+No input pin stands under a TopMetal1 supply strap or on the track beside
+one. Each strap reaches the rails through a via stack at every other row,
+the first just inside the south edge, and its Metal2 pads close the tracks
+under it there. On route-12, route-13 and route-14 the one input pin on a
+strap's edge track (``feat_data[102]``) reached its buffer on Metal2 and
+its diode only on Metal3, round the pad. A pin that would fall there moves
+east track by track, so that each interface's pitch is the least distance
+between its pins. Outputs, which have no diode, keep their places.
+
 On the west edge each ``pass_in`` pin's diode and buffer stand in the pin's
 own row, packed from the edge inward. The port cells, and the port's net
 between pin, diode and buffer, are never sized, moved or buffered by a

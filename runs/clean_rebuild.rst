@@ -139,8 +139,8 @@ input's diode and buffer fixed at its pin. Both stop the views:
      feat_data[102] (gate on Metal2, diode on Metal3)
 
 On route-13 the pin's wire leaves the pin on Metal2 at x = 1,034.88 um,
-steps east to x = 1,036.32 um and back to 1,035.84 um (what kept it off
-its own track was not found), and reaches the buffer's input by a Via1 at
+steps east to x = 1,036.32 um and back to 1,035.84 um (round a supply
+via's pad, below), and reaches the buffer's input by a Via1 at
 y = 9.66 um; the
 diode, whose input lies on the pin's own track at x = 1,034.88 um, is
 joined only by a Metal3 bridge from that wire. The pin lies at the east
@@ -150,3 +150,12 @@ three tracks a pin at the 1.44 um pitch, carries every pin's wire to its
 diode and buffer and the buffers' outputs north. How the route
 joins a port's cells is not yet controlled; a wider pitch for the feature
 pins, or a pre-route from each pin to its diode, was not tried.
+
+Route-14, from another placement (grt-32), joined the same pin the same
+way. The strap's via stack to the first rail stands at (1,032.88, 3.78) um
+and is 4 um wide, so its Metal2 pad ends on the pin's own track, between
+the pin and the diode's input at y = 4.62 um. The south input pins now
+keep clear of every strap and of the track beside it (``pins.tcl``),
+moving east track by track; place-11 placed route-14's synthesis with
+them (the scan pins now start at 803.52 um and the APB pins at 1,131.36
+um), and ``make check-floorplan`` and the early sign-off passed on it.

@@ -785,3 +785,12 @@ is kept beside this table.
      - 0
      -
      - Clock trunk wires on the 1.5 die
+   * - place-11
+     - route-14's synthesis placed again with every south input pin clear of the TopMetal1 straps' tracks; check-floorplan and the early sign-off pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die

@@ -18,6 +18,12 @@ namespace eval ::cfm {
   # at its pin; a south pin's in the rows nearest the edge
   variable port_buffer sg13g2_buf_2
   variable port_rows 3
+  # TopMetal1 supply straps (pdn.tcl): width, spacing between the pair,
+  # pitch, and the first strap's centre from the core's left edge
+  variable strap_width 4.0
+  variable strap_spacing 4.0
+  variable strap_pitch 60.0
+  variable strap_offset 10.0
 
   # channels and keep-outs in um
   # The memory column fills the core's height, so its five channels share

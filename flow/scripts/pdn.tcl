@@ -1,5 +1,7 @@
 # Power grid
 
+source $::env(CFM_ROOT)/flow/scripts/floorplan_plan.tcl
+
 # supplies, with the SRAMs' array supply joined to VDD
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -12,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # standard cell grid, with the TopMetal1 straps as the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 60.0 -offset 10.0 \
+add_pdn_stripe -grid core -layer TopMetal1 -width $::cfm::strap_width -spacing $::cfm::strap_spacing \
+  -pitch $::cfm::strap_pitch -offset $::cfm::strap_offset \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 

@@ -19,23 +19,51 @@ proc ports_matching { pattern } {
   return [lsort -dictionary $names]
 }
 
+# is x under a TopMetal1 supply strap, or within one track of it
+# Each strap reaches the rails through a via stack at every other row, the
+# first just inside the core's south edge, and its Metal2 pads close the
+# tracks under the strap there. A pin on such a track reaches its diode
+# only round the pad: on route-12, route-13 and route-14 the wire of
+# feat_data[102], on the strap's edge track, joined its buffer on Metal2
+# and its diode only on Metal3.
+proc under_strap { x } {
+  set core_left [lindex [::cfm::core_box] 0]
+  set half [expr { $::cfm::strap_width / 2 + $::cfm::vertical_pitch }]
+  set pair [expr { $::cfm::strap_width + $::cfm::strap_spacing }]
+  set phase [expr { fmod($x - $core_left - $::cfm::strap_offset + $half, $::cfm::strap_pitch) }]
+  if { $phase < 0 } {
+    set phase [expr { $phase + $::cfm::strap_pitch }]
+  }
+  return [expr { $phase <= 2 * $half || ($phase >= $pair && $phase <= $pair + 2 * $half) }]
+}
+
 # place a list of south pins from x = left eastward at a pitch on Metal2
 # tracks, ending west of right
 # Each interface has its own pitch. At each input pin stand the pin's diode
 # and buffer (port_cells.tcl): the diodes, 1.44 um wide, side by side in the
 # row nearest the edge, and the buffers, 2.4 um wide, alternately in the two
-# rows above, so that 1.44 um is the smallest pitch.
+# rows above, so that 1.44 um is the smallest pitch. An input pin that would
+# fall under a supply strap moves east, track by track, until it is clear;
+# outputs have no diode and keep their places.
 proc place_south { names left pitch right } {
   set x [::cfm::on_grid $left $::cfm::vertical_pitch]
-  set last [expr { $x + ([llength $names] - 1) * $pitch }]
+  set places {}
+  foreach name $names {
+    set input [expr { [[[ord::get_db_block] findBTerm $name] getIoType] eq "INPUT" }]
+    while { $input && [under_strap $x] } {
+      set x [expr { $x + $::cfm::vertical_pitch }]
+    }
+    lappend places $name $x
+    set x [expr { $x + $pitch }]
+  }
+  set last [lindex $places end]
   if { $last > $right } {
     utl::error FLW 908 "[llength $names] pins from [lindex $names 0] at $pitch um reach\
       [format %.2f $last] um, past [format %.2f $right] um"
   }
-  foreach name $names {
+  foreach {name x} $places {
     place_pin -pin_name $name -layer Metal2 -location [list $x 0.0] -pin_size {0.2 1.0} \
       -force_to_die_boundary
-    set x [expr { $x + $pitch }]
   }
 }
 
@@ -72,10 +100,10 @@ place_pin -pin_name clk_core -layer Metal2 -location [list $middle 0.0] -pin_siz
   -force_to_die_boundary
 place_south {rst_core_n pclk presetn} [expr { $middle + 10.0 }] 4.80 [expr { $middle + 20.0 }]
 place_south [concat [ports_matching feat_valid] [ports_matching feat_data*] [ports_matching feat_ready]] \
-  [expr { $middle + 30.0 }] 1.44 [expr { $middle + 250.0 }]
+  [expr { $middle + 30.0 }] 1.44 [expr { $middle + 265.0 }]
 place_south [concat [ports_matching psel] [ports_matching penable] [ports_matching pwrite] \
   [ports_matching paddr*] [ports_matching pwdata*] [ports_matching prdata*] [ports_matching pready] \
-  [ports_matching pslverr]] [expr { $middle + 270.0 }] 1.44 [expr { $middle + 420.0 }]
+  [ports_matching pslverr]] [expr { $middle + 275.0 }] 1.44 [expr { $middle + 440.0 }]
 place_south [concat [ports_matching trk_tvalid] [ports_matching trk_tlast] [ports_matching trk_tready] \
   [ports_matching trk_tdata*]] [expr { $middle + 450.0 }] 4.32 [expr { $die_width - 20.0 }]
 

@@ -126,7 +126,8 @@ Closed:
   check-outline` holds the die's width to its height over 1.5 within one
   site; on a die eight sites wider, the bad input that `make check-rejects`
   builds, it failed when run by hand on `place-10`'s floorplan), pins with a pitch
-  for each south interface, and each input's antenna diode and buffer fixed
+  for each south interface and inputs clear of the TopMetal1 straps'
+  tracks (`place-11`), and each input's antenna diode and buffer fixed
   at its pin before placement (`flow/scripts/port_cells.tcl`, specification
   section Antenna protection)
 - Scan replacement and eight balanced chains with lockup latches; the
