@@ -159,3 +159,32 @@ keep clear of every strap and of the track beside it (``pins.tcl``),
 moving east track by track; place-11 placed route-14's synthesis with
 them (the scan pins now start at 803.52 um and the APB pins at 1,131.36
 um), and ``make check-floorplan`` and the early sign-off passed on it.
+
+The first ECO round on route-14
+-------------------------------
+
+Run eco-19 (cores 0 to 7, commit ``81e0ed3``'s flow) started on route-14's
+routed block. Before the repair, on sign-off's extraction and the flow's
+constraints:
+
+::
+
+   ECO: routed block: worst setup -2.664 ns, worst hold -0.317 ns, setup 1463, hold 224, slew 955, capacitance 490, fanout 0, antenna 723, drc 0
+   Clock balance: 704 buffers before 199 branches; sinks now from 2.345 to 2.797 ns
+
+It sized 654 drivers and buffered 61 nets on the extracted load, added 249
+hold buffers, 2,068 antenna diodes and 15 jumpers, and routed all 67,033
+nets again. Its detailed route, by iteration, as far as it had run when
+this was written:
+
+::
+
+   41620, 10506, 8950, 428, 145, 139, 135, 131, 130, 129, 123, 123
+
+The last iterations took 4 to 15 minutes each. Of the 123 violations, 102
+are shorts on TopMetal1. eco-18's detailed route, on route-12, had ended
+its 24 iterations with 11, of which 3 shorts and 3 spacing violations on
+TopMetal1. The route stage itself converged to none on both layouts, so
+the first round's full reroute, not the global route's overflow alone,
+leaves TopMetal1 violations that the router does not clear; which nets
+they lie on has not been read.

@@ -794,3 +794,12 @@ is kept beside this table.
      -
      -
      - Clean rebuilds on the 1.5 die
+   * - eco-19
+     - first ECO round on route-14 (81e0ed3 flow): its full reroute at 123 violations after 12 iterations, 102 on TopMetal1; still running when recorded
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die

@@ -175,8 +175,12 @@ Open:
   ECO rounds' balance can only delay early branches. Placing the tree's
   upper nodes clear of the table block and the corridor beside the memory
   column, or routing the trunk before the signals, has not been tried.
-- The first ECO round on `route-14` (`eco-19`) was running when this was
-  written; no ECO round has finished on the new flow.
+- No ECO round has finished on the new die. The first round on
+  `route-14` (`eco-19`) routes every net again, and its detailed route
+  stood at 123 violations after 12 iterations, 102 of them TopMetal1
+  shorts, at 4 to 15 minutes an iteration; on `route-12` the same round
+  (`eco-18`) ended with 11 (`runs/clean_rebuild.rst`). Until the rounds
+  route clean and faster, a clean rebuild does not fit in a session.
 - The abstract's antenna figures on a routed layout with the new port
   cells (`make views` on `route-12` and `route-13`, before any ECO round):
   611 of 612 pins pass, and `feat_data[102]` fails, its buffer's gate
