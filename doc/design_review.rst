@@ -199,8 +199,9 @@ by their ``+test`` plusarg.
        input whose gate is reached below its diode. On the routed layouts
        route-12 and route-13 (no ECO round), 611 of the 612 pins pass and
        ``feat_data[102]`` fails: its buffer's gate is reached on Metal2 and
-       its diode on Metal3, although both stand at the pin. How the
-       detailed route joins a port's cells is not yet controlled (open)
+       its diode on Metal3, round a supply strap's via pad on the pin's
+       track. With input pins clear of the straps, route-15 shows none;
+       not yet read after the ECO rounds (open)
    * - 19
      - The stricter antenna reading ran an edited copy of the kit's antenna
        deck by hand, outside sign-off.

@@ -159,6 +159,26 @@ keep clear of every strap and of the track beside it (``pins.tcl``),
 moving east track by track; place-11 placed route-14's synthesis with
 them (the scan pins now start at 803.52 um and the APB pins at 1,131.36
 um), and ``make check-floorplan`` and the early sign-off passed on it.
+Its global route (grt-33, cores 8 to 14) ended with no overflow in 12
+minutes 45 seconds, so the step's own antenna repair ran (716 and 31
+jumpers, 706 and 31 diodes), and its detailed route (route-15) converged
+to no violation in 7 iterations:
+
+::
+
+   violations by iteration: 47110, 13834, 11999, 412, 57, 13, 13, 0
+
+The abstract's antenna figures on route-15's routed database
+(``5_2_route.odb``):
+
+::
+
+   Antenna figures: 612 pins
+   Antenna figures: 0 input pins reach a gate on a lower layer than their diode
+   CHECK PASS antenna-figures
+
+No input port is exposed on this layout before the ECO rounds; the ECO
+rounds, which route every net again, have not run on it.
 
 The first ECO round on route-14
 -------------------------------

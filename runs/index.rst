@@ -803,3 +803,21 @@ is kept beside this table.
      -
      -
      - Clean rebuilds on the 1.5 die
+   * - grt-33
+     - global route of place-11 (9f618a8 flow), 13 minutes
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - route-15
+     - detailed route of grt-33: no violation after 7 iterations; abstract antenna figures: no input exposed
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Clean rebuilds on the 1.5 die

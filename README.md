@@ -181,13 +181,12 @@ Open:
   shorts, at 4 to 15 minutes an iteration; on `route-12` the same round
   (`eco-18`) ended with 11 (`runs/clean_rebuild.rst`). Until the rounds
   route clean and faster, a clean rebuild does not fit in a session.
-- The abstract's antenna figures on a routed layout with the new port
-  cells (`make views` on `route-12` and `route-13`, before any ECO round):
-  611 of 612 pins pass, and `feat_data[102]` fails, its buffer's gate
-  reached on Metal2 and its diode on Metal3, so the views step of `make
-  signoff` would stop there unless the ECO rounds' routes join it
-  otherwise. The detailed route's order of joining a port's cells is not
-  yet controlled.
+- The abstract's antenna figures with the new port cells: on `route-12`
+  to `route-14` `feat_data[102]`, on a TopMetal1 strap's edge track,
+  reached its buffer before its diode; with the input pins kept clear of
+  the straps (`place-11`), `route-15` shows no exposed input, before any
+  ECO round. After the ECO rounds, which route every net again, it has
+  not been read.
 - The worst paths of the signed-off layout and the views of a release are
   not yet made from a clean rebuild, so the abstract and the models are
   not committed and `[[rebuilt]]` names none.
