@@ -143,3 +143,12 @@ The wide rule therefore does not bring the insertion delay within 2.7 ns
 by itself: where the tree's nodes stand among the SRAMs, their nets still
 detour. Placing the tree's upper nodes clear of the table block and the
 corridor, or routing the trunk before the signals, was not tried.
+
+route-15 (place-11, the input pins clear of the supply straps, otherwise
+route-14's flow) reads, before any ECO round:
+
+::
+
+   clock: MISS func slow: insertion delay 2.872 ns over 2.7 ns
+   clock: MISS func slow: skew 1.123 ns over 0.6 ns
+   clock: MISS func fast: skew 0.677 ns over 0.6 ns

@@ -813,7 +813,7 @@ is kept beside this table.
      -
      - Clean rebuilds on the 1.5 die
    * - route-15
-     - detailed route of grt-33: no violation after 7 iterations; abstract antenna figures: no input exposed
+     - detailed route of grt-33: no violation after 7 iterations; abstract antenna figures: no input exposed; latest clock 2.872 ns, skew 1.123 ns on sign-off's slow extraction
      -
      -
      -
