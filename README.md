@@ -164,12 +164,13 @@ Open:
   found and which are fixed (commits `9db6e10`, `6cde352`), on a process of
   an earlier rebuild that wrote into the next one's folder, and on the
   first ECO round's time (`eco-18`: over two hours, its full reroute ending
-  with 11 violations before its antenna rounds). The rebuild takes longer
-  than a session allows while the global route leaves overflow.
+  with 11 violations before its antenna rounds). The global route now
+  ends without overflow (`grt-33`), but the ECO rounds below still keep a
+  rebuild from fitting in a session.
 - The core clock's insertion delay on the routed extraction: 2.837 ns and
   1.021 ns of skew at the slow corner on `route-14` (the mouths held free
-  and the wide rule together, before any ECO round), against 2.7 ns and
-  0.6 ns. The wide rule alone took `route-13` to 2.541 ns, but on
+  and the wide rule together, before any ECO round), and 2.872 ns and
+  1.123 ns on `route-15`, against 2.7 ns and 0.6 ns. The wide rule alone took `route-13` to 2.541 ns, but on
   `route-14`'s placement the tree's node `clktree_2_2` stands among the
   table SRAMs and its net routes 3,014 um for pins 428 x 533 um apart. The
   ECO rounds' balance can only delay early branches. Placing the tree's
