@@ -152,3 +152,19 @@ route-14's flow) reads, before any ECO round:
    clock: MISS func slow: insertion delay 2.872 ns over 2.7 ns
    clock: MISS func slow: skew 1.123 ns over 0.6 ns
    clock: MISS func fast: skew 0.677 ns over 0.6 ns
+
+route-16: place-11's placement with the tree's nodes kept out of the
+table block's whole outline (the union of the four table SRAMs, 1,007.04
+to 1,500.64 um by 687.96 to 1,140.64 um) instead of each SRAM alone, in a
+scratch copy of ``clock_trunk.tcl`` (cts, grt with no overflow, and a
+detailed route with no violation after 7 iterations, cores 8 to 14). The
+own clock check on sign-off's extraction, before any ECO round:
+
+::
+
+   clock: MISS shift slow: insertion delay 3.788 ns over 2.7 ns
+   clock: MISS func slow: skew 2.018 ns over 0.6 ns
+   clock: MISS func fast: skew 0.818 ns over 0.6 ns
+
+Much later than route-15's 2.872 ns: the nodes pushed to the block's
+edge reach the sinks across it only round it. The change is not kept.

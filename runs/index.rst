@@ -821,3 +821,12 @@ is kept beside this table.
      - 0
      -
      - Clean rebuilds on the 1.5 die
+   * - route-16
+     - place-11 with the tree's nodes kept out of the whole table block (scratch change, not kept): latest clock 3.788 ns, skew 2.018 ns on sign-off's slow extraction
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - Clock trunk wires on the 1.5 die

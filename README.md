@@ -173,9 +173,10 @@ Open:
   1.123 ns on `route-15`, against 2.7 ns and 0.6 ns. The wide rule alone took `route-13` to 2.541 ns, but on
   `route-14`'s placement the tree's node `clktree_2_2` stands among the
   table SRAMs and its net routes 3,014 um for pins 428 x 533 um apart. The
-  ECO rounds' balance can only delay early branches. Placing the tree's
-  upper nodes clear of the table block and the corridor beside the memory
-  column, or routing the trunk before the signals, has not been tried.
+  ECO rounds' balance can only delay early branches. Keeping the tree's
+  nodes out of the table block's whole outline made it worse (3.788 ns,
+  `route-16`, not kept); routing the trunk before the signals has not
+  been tried.
 - No ECO round has finished on the new die. The first round on
   `route-14` (`eco-19`) routes every net again, and its detailed route
   stood at 123 violations after 12 iterations, 102 of them TopMetal1
