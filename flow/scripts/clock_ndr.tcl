@@ -1,17 +1,9 @@
 # Clock trunk wires
 
 # Route the clock tree's trunk on wide wires
-# The trunk's nets, those of the tree's own nodes and repeaters, run up to
-# 4 mm round the memory column on the routed layout, and at the minimum
-# width one of them gave 0.55 ns of wire delay (route-12). Twice the width
-# and twice the spacing on Metal4 and Metal5 halve their resistance: on the
-# same global route, the latest register's clock moved from 2.838 to
-# 2.541 ns at the slow corner on sign-off's extraction (route-13); it does
-# not shorten a detour (route-14: 2.837 ns). The
-# rule is set after the global route, whose congestion rounds take a
-# net's wide rule off wherever overflow is left (GRT-0273), and before the
-# detailed route. The leaf nets, from the leaf buffers and the clock gates,
-# keep the default rule.
+# The nets of the tree's own nodes and repeaters take the wide rule after
+# the global route and before the detailed route; leaf nets keep the
+# default rule (specification, Routing).
 set block [ord::get_db_block]
 set ndr [$block findNonDefaultRule cfm_clock_trunk]
 if { $ndr eq "NULL" } {

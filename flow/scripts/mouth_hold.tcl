@@ -1,15 +1,8 @@
 # Channel mouth keep-out during global placement
 
 # Fill the east end of each store's channel with fixed placeholders
-# On the 1.5 die the placer filled the store channels' east ends with
-# logic, and the global route ran one track over there (run record: global
-# route on the 1.5 die). Fixed placeholder cells over the last 60 um of
-# each store channel keep the global placer's cells out of those gcells
-# (the global route's overflow went from 27 to 2 tracks, grt-32);
-# scan_stitch.tcl removes them after global placement, so that repair and
-# legalization may still use the room. A soft blockage would serve, but the
-# global placer counted the blockages into the pass-through register's
-# region and stopped (GPL-0301).
+# scan_stitch.tcl removes them after global placement (specification,
+# Floorplan).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster sg13g2_buf_16]
