@@ -217,9 +217,9 @@ clock-stages:
 
 # whole sign-off
 # It rebuilds the layout through the last ECO round and the hand-off views,
-# runs every check of the sign-off command on the last round's database and
-# records its figures in runs/signoff.csv, then runs the project's own
-# checks side by side.
+# then runs every check of the sign-off command on the last round's
+# database, recording its figures in runs/signoff.csv, and beside it the
+# project's own checks, four at a time.
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/$(LAST_ECO)
 OWN_CHECKS = check-pins check-scan check-xsim check-clock check-outline check-floorplan check-tm2 \
 	check-model check-rejects clock-stages
@@ -228,9 +228,10 @@ OWN_CHECKS = check-pins check-scan check-xsim check-clock check-outline check-fl
 signoff: $(LAST_ECO)
 	status=0 ; \
 	$(MAKE) views || status=1 ; \
-	$(SIGNOFF) -j 8 --record -D results=$(ECO_RESULTS) --out build/signoff/cfm || status=1 ; \
+	$(SIGNOFF) -j 8 --record -D results=$(ECO_RESULTS) --out build/signoff/cfm & signoff=$$! ; \
 	$(MAKE) -k -j 4 $(OWN_CHECKS) \
 		CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_GDS=$(ECO_RESULTS)/6_final.gds || status=1 ; \
+	wait $$signoff || status=1 ; \
 	exit $$status
 
 # hand-off views and the model check
