@@ -208,3 +208,63 @@ TopMetal1. The route stage itself converged to none on both layouts, so
 the first round's full reroute, not the global route's overflow alone,
 leaves TopMetal1 violations that the router does not clear; which nets
 they lie on has not been read.
+
+eco-19 did not end: it stood at 114 violations in its 14th iteration
+when its session ended, and was not run again.
+
+The first ECO round on route-15
+-------------------------------
+
+Run eco-20 (cores 0 to 7, then 8 to 14, commit ``240e471``'s flow, the
+router writing its report after each iteration) took
+route-15's routed block, whose global route had ended without overflow,
+through the first round. Before the repair, on sign-off's extraction and
+the flow's constraints (``scan_en`` and ``test_mode`` free, so the worst
+setup figure includes shift paths timed at the core period):
+
+::
+
+   ECO: routed block: worst setup -3.631 ns, worst hold -0.454 ns, setup 1364, hold 299, slew 857, capacitance 411, fanout 25, antenna 201, drc 0
+   Clock balance: 777 buffers before 175 branches; sinks now from 2.378 to 2.829 ns
+   ECO: 600 drivers sized and 52 nets buffered on their extracted load, 70 pins left over
+
+It added 289 hold buffers and routed all 67,227 signal nets again. The
+detailed route converged as the route stage does, and the antenna rounds
+that follow it ended with none left:
+
+::
+
+   detailed route:  42572, 12019, 10892, 366, 65, 49, 49, 1, 1, 0
+   antenna round 1: 127 nets, 238 diodes; 6048, 994, 742, 1, 0
+   antenna round 2: 10 nets, 20 diodes; 484, 125, 91, 0
+   antenna round 3: 2 nets, 3 diodes; 97, 0
+   ECO: after the ECO, changed nets estimated: worst setup -0.304 ns, worst hold 0.080 ns, setup 1, hold 0, slew 58, capacitance 6, fanout 33, antenna 0, drc 0
+
+The round took 52 minutes. The most violated slews before it were on nets
+that cross the memory column north to south: a buffer in the channel of
+store 1 drives registers in the channels of stores 2 and 0, 1,291 um apart
+(half perimeter), over 5,569 um of wire, since Metal4 over the SRAMs is
+blocked and the SRAMs' own obstructions leave only TopMetal1 across them.
+On route-15 the 82 two-pin nets over 1,000 um have a median detour of
+1.08 and the 774 between 500 and 1,000 um a 90th percentile of 2.02.
+The same round's full reroute stalled on route-14 (eco-19), whose global
+route (grt-32) had ended 2 tracks over at a channel mouth, and converges
+on route-15; which difference between the two layouts decides it was not
+read further.
+
+Incremental reroute
+~~~~~~~~~~~~~~~~~~~
+
+A round that changes a few hundred cells still routes every net again,
+about 40 minutes on these layouts. The incremental route (only the nets of
+changed cells and of cells within three sites) was tried again on
+route-15 with the first round's settings:
+
+- eco-21: 2,393 cells changed, 8,108 with their neighbours, 15,081 nets
+  routed again; the detailed route stopped in its second iteration with
+  ``[ERROR DRT-1231] Pin _106568_/Y does not have access point``, on a
+  cell that the round had not changed;
+- eco-22: the same with the router's pin access (``pin_access``) run on the
+  whole block before the detailed route: the same error on the same pin.
+
+The rounds keep routing every net again.
