@@ -830,3 +830,30 @@ is kept beside this table.
      - 0
      -
      - Clock trunk wires on the 1.5 die
+   * - eco-20
+     - first ECO round on route-15 (240e471 flow): every net routed again, detailed route clean in 10 iterations, three antenna rounds, 52 minutes
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Clean rebuilds on the 1.5 die
+   * - eco-21
+     - eco-20's repair with only the changed cells' and their neighbours' 15,081 nets routed again: stopped with DRT-1231 on an unchanged cell
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - eco-22
+     - eco-21 with the router's pin access run on the whole block first: the same DRT-1231 on the same pin
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die
