@@ -168,3 +168,39 @@ own clock check on sign-off's extraction, before any ECO round:
 
 Much later than route-15's 2.872 ns: the nodes pushed to the block's
 edge reach the sinks across it only round it. The change is not kept.
+
+Where route-15's latest registers lose their time
+-------------------------------------------------
+
+On route-15 (sign-off's slow extraction, before any ECO round) 62 sinks
+read over 2.7 ns, and 526 of the 535 sinks at 2.55 ns or later hang below
+``clktree_2_2``. The path to the latest, by stage (input and output
+arrival of each cell, then arrival at the next cell's input, in ns):
+
+::
+
+   clktree_2                 buf_16   in 0.698 out 0.838 load 0.953
+   clktree_repeat_2_5_1      buf_16   in 0.953 out 1.159 load 1.169
+   clktree_2_2               buf_16   in 1.169 out 1.339 load 1.623
+   clktree_2_2_3             buf_16   in 1.623 out 1.960 load 2.049
+   clktree_2_2_3_2           buf_16   in 2.049 out 2.269 load 2.285
+   clktree_2_2_3_2_1         buf_16   in 2.285 out 2.455 load 2.514
+   u_tracker.u_gate_chase.u_cell_split3  slgcp_1  in 2.514 out 2.734 load 2.735
+   clktree_gate_leaf_1314    buf_8    in 2.735 out 2.871 load 2.872
+
+``clktree_2_2`` stands at (1,125.1, 901.6) um, in the channel between the
+two rows of table SRAMs, and its four loads lie round the table block;
+its net routes 2,699 um. Its global route (grt-33's guides) runs east
+along the channel, climbs the block's east side at x = 1,533 to 1,699 um
+and returns west on Metal5 over the northern tables, and uses no
+TopMetal1, although TopMetal1 is the only vertical layer across the
+SRAMs and the global route used 10.3% of it (26 signal wires cross the
+northern tables on it at y = 1,045 um). The same holds for
+``clktree_2_2_3_net`` (1,260 um routed), ``clktree_net`` and
+``clktree_2_net``. Their guides also run on Metal2 and Metal3 in places,
+below the clock layers that the flow sets for the trunk (Metal4 to
+TopMetal1), so the trunk's global route does not follow those layers as
+intended; which step of the global route gives them (the first route, or
+the incremental routes of the repair and the antenna repair that follow
+it) has not been found. A trunk crossing the tables on TopMetal1 would
+take these nets to about their span. Not yet tried.
