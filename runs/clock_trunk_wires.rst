@@ -202,5 +202,20 @@ below the clock layers that the flow sets for the trunk (Metal4 to
 TopMetal1), so the trunk's global route does not follow those layers as
 intended; which step of the global route gives them (the first route, or
 the incremental routes of the repair and the antenna repair that follow
-it) has not been found. A trunk crossing the tables on TopMetal1 would
-take these nets to about their span. Not yet tried.
+it) was looked at once: the first route alone, repeated on the
+tree stage's database of place-11 with the flow's layer settings and no repair
+(grt-34, one thread), gives guide lengths summed by layer of
+
+::
+
+   clktree_2_2_net    Metal2 285, Metal3 63, Metal4 482, Metal5 1817, TopMetal1 57 um
+   clktree_net        Metal4 763, Metal5 291 um (grt-33 after its repairs: Metal4 1021, Metal5 1850 um)
+
+so ``clktree_2_2_net`` detours in the first route already, and the
+step's later incremental routes lengthen ``clktree_net``. TopMetal1's
+tracks lie 3.28 um apart and the global route's cells are 7.2 um wide,
+which leaves two TopMetal1 tracks a cell edge, fewer under a strap; the
+detour over Metal5 and Metal4 round the block may be the global router's
+cost of using one of them, but this was not read from the router. A trunk
+crossing the tables on TopMetal1 would take these nets to about their
+span. Not yet tried.

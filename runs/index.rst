@@ -857,3 +857,12 @@ is kept beside this table.
      -
      -
      - Clean rebuilds on the 1.5 die
+   * - grt-34
+     - first global route only (no repair) of place-11's tree stage, one thread, to read the trunk's guides: clktree_2_2_net already detours on Metal5 with 57 um of TopMetal1
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock trunk wires on the 1.5 die
