@@ -84,6 +84,16 @@ proc cfm_eco_reroute { cells_before } {
       }
     }
   }
+  # Drop the wires of every net on a non-default rule
+  # A detailed route that starts from wires it did not draw in the same
+  # session writes some wide-rule nets back with a segment cut to a point:
+  # in the fourth round of eco-23, 104 of the clock trunk's 889 nets came
+  # out open. Those nets are routed again from their guides instead.
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" } {
+      dict set touched [$net getName] $net
+    }
+  }
   # Drop every signal net's wires on request
   # An incremental route can stop with DRT-1231 on a pin that no change
   # touched. Routing every net again from its guides needs no access point
