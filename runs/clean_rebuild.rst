@@ -60,6 +60,12 @@ that failed there could be fixed before the rebuild reached it.
        had by then spent over an hour in its detailed route, 10 to 16
        minutes an iteration with 74 to 79 violations left, so that the four
        rounds could not end within the session
+   * - rebuild-7
+     - ``83175d8``
+     - third ECO round
+     - stopped by hand after 2 hours 44 minutes, when the scout's
+       whole sign-off on the same flow (eco-23, below) had failed on
+       faults of the ECO rounds that the rebuild would meet as well
 
 Stage times of rebuild-2, from its stamps and log: synthesis to
 floorplan 1 minute, placement 7 minutes, clock tree 4 minutes, first
@@ -268,3 +274,78 @@ route-15 with the first round's settings:
   whole block before the detailed route: the same error on the same pin.
 
 The rounds keep routing every net again.
+
+Rebuild-7 and the rounds after the first (eco-23)
+-------------------------------------------------
+
+Rebuild-7 ran ``make signoff`` on commit ``83175d8`` from an empty build
+folder on cores 0 to 7. Its synthesis, placement, tree and global route
+logs equal route-15's but for times and memory, so the scout (eco-20 and
+eco-23 on cores 8 to 14) ran the same flow about an hour ahead. Stage
+times from its stamps:
+
+::
+
+   synthesis 0:34, floorplan 0:30, placement 8:27, clock tree 3:45,
+   global route 10:52, detailed route with fill and GDS 24:42,
+   first ECO round 50:40, second 42:21 (minutes:seconds)
+
+eco-23 took eco-20's database through the second, third and fourth
+rounds, the views, the whole sign-off and the own checks (``make
+signoff`` with ``FLOW_BUILD`` on the scout's folder):
+
+::
+
+   second round: routed block: worst setup -0.334 ns, worst hold -0.078 ns, setup 39, hold 1, slew 7, capacitance 2
+                 19 balance buffers, 65 hold buffers, 195 cells changed, every net routed again
+                 detailed route 43090, 11839, 10407, 280, 64, 32, 32, 0; antenna rounds 88 and 4 nets
+   third round:  routed block: worst setup -0.031 ns, worst hold 0.057 ns, setup 22, hold 0, slew 0, capacitance 0
+                 6 hold buffers, 53 cells changed, every net routed again
+                 detailed route 42201, 11452, 10052, 352, 98, 60, 59, 59, 2, 0; antenna rounds 55 and 1 nets
+   fourth round: SRAM inputs 2628, worst ratio 250.4, 16 at or over 150; 16 diodes, 49 nets routed again
+                 after: worst ratio 149.4; 0 input ports join a gate below their diode
+
+Each full round took 40 to 50 minutes. The views passed their antenna
+figures (612 pins, no exposed input) and their SDC check. The whole
+sign-off (53 minutes, its DRC deck the longest) ended in SIGNOFF FAIL:
+
+::
+
+   FAIL  electrical   capacitance: u_table0.u_sram.u_macro/A_DOUT[0] 76.65 fF (at most 64), slow and typical
+   FAIL  parasitics   104 of 67401 loaded nets have no or partial parasitics: clktree_repeat_2_14_1_net, ...
+   FAIL  slack        hold/func/fast_1p32V_m40C: -0.13413 ns, feat_data[24] to u_writer.captured_data[24]$_DFF_PN0_/D; 159 of 28357 endpoints miss
+                      (-0.187 ns at the slow corner; the same in the shift mode)
+   FAIL  lvs          opens: 103 opens: clktree_0_net is in 4 pieces, ...
+   FAIL  routing      103 of 67425 signal nets open; Metal4 spacing 4, Metal4 minimum area 87, Metal5 minimum area 123, all on clock trunk nets
+   FAIL  drc          M4.b 3, M4.d (Metal4 minimum area) 87, M5.d (Metal5 minimum area) 123
+   SIGNOFF FAIL cfm (not signed off): 23 passed; failed: routing, drc, lvs, parasitics, slack, electrical
+
+The own checks that ran beside it passed (pins, scan, xsim, outline,
+floorplan, tm2, model), but for the clock check, which read a skew of
+0.936 ns at the slow corner on the open trunk.
+
+Three faults, each fixed at its cause:
+
+- Opens. The fourth round's incremental detailed route starts from the
+  third round's wires. It wrote 104 of the 889 nets on the trunk's wide
+  rule back with a segment cut to a zero-length point (in the third
+  round's database none; in the fourth's, 104, each with such a point,
+  all on the wide rule). The rounds now route every wide-rule net again
+  with the changed nets (``eco_route.tcl``). On eco-23's third round,
+  that fourth round (eco-24) routed 940 nets again, converged (2249, 46,
+  18, 1, 0) and left no point wire, and sign-off's ``lvs`` (11 of 11),
+  ``parasitics`` (3 of 3), ``routing`` (6 of 6, no minimum-area or
+  spacing violation left) and ``antenna`` passed on it; its DRC deck was
+  not run.
+- Hold at the inputs. The rounds time the ports against the register
+  that the routed block's SDC names as the one nearest the mean clock
+  arrival (``u_engine3.stage0_record[71]``), chosen on the tree as built;
+  sign-off chooses again on the balanced tree
+  (``u_engine2.g_lane[2].u_sad.difference_q[15]``, 1.904 ns early at the
+  slow corner), and ``u_writer.captured_data[24]``'s clock, delayed 0.6 ns
+  by six balance buffers, reads 2.399 ns late. The rounds now source the
+  flow's constraints again after the balance (``eco.tcl``).
+- SRAM output load. The wire on u_table0's ``A_DOUT[0]`` read 50.3 fF on
+  the extraction that the third round repaired on and 73.0 fF after its
+  reroute. The third round now buffers SRAM outputs from 70% of their
+  limit instead of 85% (``flow/eco3.mk``).

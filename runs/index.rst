@@ -866,3 +866,30 @@ is kept beside this table.
      -
      -
      - Clock trunk wires on the 1.5 die
+   * - rebuild-7
+     - make signoff from an empty build folder at 83175d8, cores 0 to 7: synthesis to the second ECO round in 2 h 22 min (stage times in the record), stopped in the third round when eco-23 failed
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - Clean rebuilds on the 1.5 die
+   * - eco-23
+     - eco-20 through the second to fourth ECO rounds, views, whole sign-off and own checks: SIGNOFF FAIL (routing, drc, lvs, parasitics: 104 trunk nets cut by the fourth round's incremental route; slack: input hold -0.134 ns fast; electrical: one SRAM output at 76.65 fF)
+     -
+     - 
+     - -0.134
+     -
+     - 0
+     -
+     - Clean rebuilds on the 1.5 die
+   * - eco-24
+     - eco-23's fourth round again with every wide-rule net routed again: no cut wire; sign-off's lvs, parasitics, routing and antenna pass
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Clean rebuilds on the 1.5 die
