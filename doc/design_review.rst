@@ -200,8 +200,9 @@ by their ``+test`` plusarg.
        route-12 and route-13 (no ECO round), 611 of the 612 pins pass and
        ``feat_data[102]`` fails: its buffer's gate is reached on Metal2 and
        its diode on Metal3, round a supply strap's via pad on the pin's
-       track. With input pins clear of the straps, route-15 shows none;
-       not yet read after the ECO rounds (open)
+       track. With input pins clear of the straps, route-15 shows none,
+       and so do eco-23's views after all four ECO rounds; not yet read on
+       a clean rebuild (open)
    * - 19
      - The stricter antenna reading ran an edited copy of the kit's antenna
        deck by hand, outside sign-off.
@@ -233,7 +234,10 @@ by their ``+test`` plusarg.
        route-12, behind trunk nets routed round the memory column. The
        trunk's nets now take a wide rule before the detailed route:
        2.541 ns on route-13, but 2.837 ns on route-14, whose tree has a
-       node among the table SRAMs; not met (open)
+       node among the table SRAMs. On eco-23 the rounds' balance on the
+       routed extraction took the skew from 1.123 ns (route) to 0.472 ns
+       (first round) and 0.415 ns (second) at the slow corner, while the
+       insertion delay stayed at 2.894 and 2.875 ns; not met (open)
 
 The north corners of the die are about 3.4 mm of wire from the clock pin,
 and a stock tree may come close to the 2.7 ns insertion limit. The tree

@@ -483,7 +483,12 @@ and ``make eco2``, ``make eco3`` and ``make eco4`` each start from the
 round before. The first round's settings are those that seven rounds on
 the tree builder's clock tree came to, and their reasons stand beside them
 in the round's settings. The second round repeats them. The first three
-rounds begin by balancing the core clock's tree (see Clock tree).
+rounds begin by balancing the core clock's tree (see Clock tree), and then
+read the flow's constraints again, so that the port budgets count from the
+mean clock arrival of the balanced tree, as sign-off's do. On eco-23 the
+rounds had kept the reference register chosen on the tree as built, and
+sign-off, choosing again, found 159 inputs missing hold by up to
+0.134 ns at the fast corner.
 
 A round notes every cell before it changes the block. Afterwards it
 legalizes the new and resized cells with every other cell locked, routes
@@ -497,7 +502,12 @@ same round the router stopped three times on ``_134886_/Y``, a nand2 that
 no repair had touched or neighboured, whose net was routed again among
 wires that stayed in place. The rounds therefore route every signal net
 again from its guides, since such a route needs no access point that a
-kept wire covers.
+kept wire covers; on the 1.5 die an incremental reroute still stopped
+with DRT-1231 on an unchanged cell (eco-21, eco-22). The fourth round,
+which changes a few cells, routes only their nets and their neighbours'
+again, and with them every net on a non-default rule (the clock trunk's
+wide rule): started on wires that it had not drawn, the detailed router
+wrote 104 of those nets back with a segment cut to a point (eco-23).
 
 A round's detailed route stops after 24 iterations, and the markers of a
 route that has not converged by then are left to sign-off. Antenna repairs
@@ -506,11 +516,13 @@ nets that the reroute leaves over the ratio (6 after the second round of
 eco-3).
 
 The third round also buffers every SRAM output whose net carries more than
-85% of its 64 fF limit. On eco-12, the second round on the core clock's
+70% of its 64 fF limit. On eco-12, the second round on the core clock's
 own tree, sign-off met setup (+0.230 ns) and hold (+0.044 ns) and found
 one pin over its limit, ``u_table1.u_sram.u_macro/A_DOUT[3]`` at 69.93 fF
 against 64 fF, on a net that the round had left under the limit and then
-routed again. The fourth round adds antenna diodes at SRAM inputs.
+routed again; with the margin at 85%, on eco-23, the wire on
+``u_table0``'s ``A_DOUT[0]`` went from 50.3 to 73.0 fF in the third
+round's reroute. The fourth round adds antenna diodes at SRAM inputs.
 
 Antenna protection
 ------------------

@@ -324,6 +324,30 @@ The own checks that ran beside it passed (pins, scan, xsim, outline,
 floorplan, tm2, model), but for the clock check, which read a skew of
 0.936 ns at the slow corner on the open trunk.
 
+``make clock-stages`` in that run (latest register and skew, both modes
+alike; route, eco and eco2 on sign-off's extraction, eco3 and eco4 on
+the flow's own extraction beside the database, the tree and global route
+stages on the placement estimate):
+
+::
+
+   stage   corner  insertion ns  skew ns
+   cts     slow    2.498         0.694
+   cts     fast    1.386         0.474
+   grt     slow    2.498         0.693
+   route   slow    2.872         1.123
+   route   fast    1.465         0.677
+   eco     slow    2.894         0.472
+   eco     fast    1.414         0.315
+   eco2    slow    2.875         0.415
+   eco2    fast    1.424         0.318
+   eco3    slow    2.753         0.400
+   eco4    slow    2.584         0.936   (open trunk nets, below)
+
+The rounds' balance brings the skew within 0.6 ns at both corners from
+the first round on; the insertion delay stays over 2.7 ns at the slow
+corner on sign-off's extraction.
+
 Three faults, each fixed at its cause:
 
 - Opens. The fourth round's incremental detailed route starts from the
@@ -349,3 +373,39 @@ Three faults, each fixed at its cause:
   the extraction that the third round repaired on and 73.0 fF after its
   reroute. The third round now buffers SRAM outputs from 70% of their
   limit instead of 85% (``flow/eco3.mk``).
+
+The third and fourth rounds again with the fixes (eco-25)
+---------------------------------------------------------
+
+eco-25 took eco-23's second round through the third round with the
+constraints read again after the balance and the SRAM output margin at
+70%, then through the fourth round with the wide-rule nets routed again
+(cores 8 to 14, the working tree of commit ``4a68ef0`` with the two
+changes that the next commit makes):
+
+::
+
+   third round:  routed block: worst setup -0.031 ns, worst hold 0.057 ns, setup 22, hold 0, slew 0, capacitance 0
+                 (on the constraints read again: 142 hold endpoints found and 142 hold buffers added;
+                 2 drivers sized and 7 SRAM output nets buffered on the extracted load)
+                 after the ECO, changed nets estimated: worst setup 0.301 ns, worst hold 0.080 ns
+   fourth round: 16 SRAM input diodes, 940 nets routed again (2291, 28, 12, 0); worst SRAM input ratio 149.4;
+                 0 input ports join a gate below their diode
+
+Sign-off on the fourth round's database, the checks that had failed on
+eco-23 and those next to them:
+
+::
+
+   PASS  antenna      1 of 1 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+
+Worst setup +0.176 ns (functional mode, slow corner), worst hold
++0.016 ns (fast corner, both modes), clock skew by sign-off's measure
+0.364 ns. eco-24's layout, with the same fourth round on eco-23's third,
+passed sign-off's DRC deck (3 of 3 items, 32 minutes).

@@ -893,3 +893,12 @@ is kept beside this table.
      - 0
      -
      - Clean rebuilds on the 1.5 die
+   * - eco-25
+     - eco-23's second round through the third round with the constraints read again after the balance and SRAM outputs buffered from 70%, then the fourth round with wide-rule nets routed again: sign-off's slack, electrical, parasitics, clocks, routing, antenna and LVS pass
+     - +0.176
+     - 0
+     - +0.016
+     -
+     - 0
+     -
+     - Clean rebuilds on the 1.5 die

@@ -462,6 +462,16 @@ if { [env_var_exists_and_non_empty CFM_ECO_CLOCK_WINDOW] } {
   source $::env(CFM_ROOT)/flow/scripts/clock_balance.tcl
   cfm_balance_clock $::env(CFM_ECO_CLOCK_WINDOW)
 }
+# read the constraints again on this tree
+# The routed block's SDC names the register nearest the mean clock arrival
+# of the tree as it was built. The balance moves that mean, and on eco-23
+# sign-off then found 159 input ports (feat_data[24] worst, -0.134 ns at
+# the fast corner) missing hold against its own choice of register, which
+# the rounds had passed against the old one. Sourcing the flow's
+# constraints again lets at_mean_arrival choose on the balanced tree, on
+# the extraction read above.
+set ::clock_tree_built 1
+source $::env(CFM_SDC_FILE)
 set_dont_use [concat $::env(DONT_USE_CELLS) [eco_dont_use]]
 # cells for hold only
 # In the third round of eco-6, with the two weakest buffers left out,

@@ -17,20 +17,24 @@ pink, pass-through flops in white.*
 
 **The block is not signed off at this commit.** The flow builds a die of
 exactly 1.5 times as tall as wide (1,713.60 x 2,570.40 um) and fixes each
-input's antenna diode and buffer at its pin before placement. No `make
-signoff` from an empty build folder has yet run through to its end on this
-flow (`runs/clean_rebuild.rst`). The first ECO round on the new die's
-routed block (run `eco-18`) took over two hours in its detailed route,
-which ended with 11 violations, on a global route that had left
-overflow at the store channels' mouths. The flow now holds those mouths
-free during global placement, which took the global route's overflow from
-27 to 2 tracks (`grt-32`), and gives the clock trunk's nets a wide rule
-before the detailed route, which took the latest register's clock from
-2.838 ns to 2.541 ns on one global route (`route-13`). On the placement
-with the mouths held free the tree came out differently, and its latest
-register read 2.837 ns again (`route-14`), behind trunk nets that detour
-round the table SRAMs (`runs/clock_trunk_wires.rst`): the core clock's
-insertion delay is not yet met. See Status.
+input's antenna diode and buffer at its pin before placement. One `make
+signoff` from an empty build folder (rebuild-7, commit `83175d8`) ran
+synthesis to the second ECO round in 2 h 22 min, with a global route
+free of overflow and every round's detailed route converging; a scout
+running the same flow an hour ahead (runs `eco-20`, `eco-23`) took it
+through all four ECO rounds, the views, the whole sign-off and the own
+checks. That sign-off failed (`runs/clean_rebuild.rst`) on three faults
+of the ECO rounds, each now fixed at its cause and checked on the scout's
+databases: the fourth round's incremental route cut 104 clock trunk
+nets (LVS, routing, DRC), the rounds timed the inputs against a stale
+reference register (hold -0.134 ns), and one SRAM output's load grew 45%
+in the third round's reroute. With the fixes, the scout's third and
+fourth rounds again (`eco-25`) pass sign-off's slack (setup +0.176 ns,
+hold +0.016 ns), electrical, parasitics, clocks, routing, antenna and LVS
+checks, and the same fourth round on `eco-23` passes the DRC deck
+(`eco-24`). No clean rebuild has yet run on the fixed flow. The core clock's insertion delay stays over 2.7 ns, behind trunk
+nets that detour round the table SRAMs (`runs/clock_trunk_wires.rst`).
+See Status.
 
 The table below gives the last layout that was signed off, built by commit
 `2de9758` on the old die of 1,717.44 x 2,570.40 um (runs `cts-19`,
@@ -98,7 +102,7 @@ placed database.
 | `make check-rejects` | shows each own check failing on a bad input |
 | `make views`, `make check-model` | hand-off views in `build/views`, and each Liberty model against the block's own timing |
 | `make clock-stages` | the core clock's insertion delay and skew at every stage of the flow |
-| `make signoff` | rebuilds through the fourth ECO round and the views, then runs the whole sign-off (recording its figures) and every own check |
+| `make signoff` | rebuilds through the fourth ECO round and the views, then runs the whole sign-off (recording its figures) with every own check beside it |
 | `make picture` | the layout picture above |
 
 ## Documents
@@ -145,10 +149,14 @@ Closed:
   sign-off SIGNOFF PASS with 29 checks, every own check passing
   (`runs/signoff_runs.rst`, `runs/antenna_diodes.rst`)
 - `make signoff` rebuilds through the fourth ECO round, writes the
-  hand-off views, runs the whole sign-off with `--record`, then every own
-  check side by side, with `make clock-stages` (insertion delay and skew at
-  every stage); `scripts/worst_paths.py` keeps the worst setup and hold
+  hand-off views, and runs the whole sign-off with `--record` and beside
+  it every own check, with `make clock-stages` (insertion delay and skew
+  at every stage); `scripts/worst_paths.py` keeps the worst setup and hold
   paths of a sign-off run
+- On the new die the four ECO rounds run through on the routed block of
+  the clean flow, each repair round's full reroute converging in 8 to 10
+  iterations (`eco-20`, `eco-23`), and the own checks pins, scan, xsim,
+  outline, floorplan, tm2 and model pass on their result
 - Hand-off views (`make views`), with per-layer antenna figures in the
   abstract, which now fail on an input whose gate is reached below its
   diode, and each view starting with a line that names its generator
@@ -157,38 +165,42 @@ Closed:
 
 Open:
 
-- No `make signoff` from an empty build folder has run to its end on this
-  flow, so the block is not signed off at this commit and release 1.0 is
-  not made. Six clean rebuilds were started; the last four stopped on two
-  faults of the first ECO round on an overflowed route, which the scout
-  found and which are fixed (commits `9db6e10`, `6cde352`), on a process of
-  an earlier rebuild that wrote into the next one's folder, and on the
-  first ECO round's time (`eco-18`: over two hours, its full reroute ending
-  with 11 violations before its antenna rounds). The global route now
-  ends without overflow (`grt-33`), but the ECO rounds below still keep a
-  rebuild from fitting in a session.
-- The core clock's insertion delay on the routed extraction: 2.837 ns and
-  1.021 ns of skew at the slow corner on `route-14` (the mouths held free
-  and the wide rule together, before any ECO round), and 2.872 ns and
-  1.123 ns on `route-15`, against 2.7 ns and 0.6 ns. The wide rule alone took `route-13` to 2.541 ns, but on
-  `route-14`'s placement the tree's node `clktree_2_2` stands among the
-  table SRAMs and its net routes 3,014 um for pins 428 x 533 um apart. The
-  ECO rounds' balance can only delay early branches. Keeping the tree's
-  nodes out of the table block's whole outline made it worse (3.788 ns,
-  `route-16`, not kept); routing the trunk before the signals has not
-  been tried.
-- No ECO round has finished on the new die. The first round on
-  `route-14` (`eco-19`) routes every net again, and its detailed route
-  stood at 123 violations after 12 iterations, 102 of them TopMetal1
-  shorts, at 4 to 15 minutes an iteration; on `route-12` the same round
-  (`eco-18`) ended with 11 (`runs/clean_rebuild.rst`). Until the rounds
-  route clean and faster, a clean rebuild does not fit in a session.
-- The abstract's antenna figures with the new port cells: on `route-12`
-  to `route-14` `feat_data[102]`, on a TopMetal1 strap's edge track,
-  reached its buffer before its diode; with the input pins kept clear of
-  the straps (`place-11`), `route-15` shows no exposed input, before any
-  ECO round. After the ECO rounds, which route every net again, it has
-  not been read.
+- No `make signoff` from an empty build folder has run to its end, so the
+  block is not signed off at this commit and release 1.0 is not made.
+  Rebuild-7 (commit `83175d8`) was stopped in its third ECO round when
+  its scout's whole sign-off (`eco-23`) failed on faults that the rebuild
+  would have met as well; those faults are fixed (below), and the next
+  rebuild starts on the fixed flow. A clean rebuild takes about 4 h 30 min
+  on eight threads: about 50 minutes to the routed block, 40 to 50
+  minutes for each of the three repair rounds, which route every net
+  again, 20 for the diode round, then the views and the whole sign-off
+  (53 minutes) with the own checks beside it.
+- The ECO rounds' faults found by `eco-23` and their fixes: the fourth
+  round's incremental route cut 104 of the clock trunk's wide-rule nets
+  to zero-length points (103 LVS opens, DRC minimum-area violations), and
+  now routes every wide-rule net again (`eco-24`: LVS, routing and
+  antenna pass); the rounds timed the input ports against the reference
+  register chosen on the tree as built, while sign-off chooses on the
+  balanced tree (159 inputs missing hold by up to 0.134 ns at the fast
+  corner), and now read the constraints again after the balance; the
+  third round now buffers SRAM outputs from 70% of their load limit,
+  since `u_table0`'s `A_DOUT[0]` went from 50.3 to 73.0 fF of wire in that
+  round's reroute. An incremental reroute of only the changed nets still
+  stops with DRT-1231 on an unchanged cell (`eco-21`, `eco-22`), so every
+  repair round routes all nets again.
+- The core clock's insertion delay on the routed extraction: 2.872 ns and
+  1.123 ns of skew at the slow corner on `route-15` before any ECO round,
+  against 2.7 ns and 0.6 ns; the first round's balance brings the
+  registers within 2.378 to 2.829 ns on its own view (`eco-20`). The
+  latest registers hang below `clktree_2_2`, whose net routes 2,699 um
+  round the table SRAMs; its global route detours already in the first
+  pass and uses almost no TopMetal1, the only vertical layer across the
+  SRAMs (`grt-34`). Tried and not kept: trunk on Metal5/TopMetal1 only
+  (`grt-30`), wide rule before the global route (`grt-31`), tree nodes
+  kept out of the whole table block (`route-16`). A trunk that crosses the
+  tables on TopMetal1 has not been tried.
+- The abstract's antenna figures after all four ECO rounds show no
+  exposed input (`eco-23`'s views); not yet read on a clean rebuild.
 - The worst paths of the signed-off layout and the views of a release are
   not yet made from a clean rebuild, so the abstract and the models are
   not committed and `[[rebuilt]]` names none.
