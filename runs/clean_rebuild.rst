@@ -380,8 +380,7 @@ The third and fourth rounds again with the fixes (eco-25)
 eco-25 took eco-23's second round through the third round with the
 constraints read again after the balance and the SRAM output margin at
 70%, then through the fourth round with the wide-rule nets routed again
-(cores 8 to 14, the working tree of commit ``4a68ef0`` with the two
-changes that the next commit makes):
+(cores 8 to 14, with flow files equal to those of commit ``55e002d``):
 
 ::
 
