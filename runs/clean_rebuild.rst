@@ -408,3 +408,24 @@ Worst setup +0.176 ns (functional mode, slow corner), worst hold
 +0.016 ns (fast corner, both modes), clock skew by sign-off's measure
 0.364 ns. eco-24's layout, with the same fourth round on eco-23's third,
 passed sign-off's DRC deck (3 of 3 items, 32 minutes).
+
+The worst paths of those checks (``scripts/worst_paths.py`` on that
+sign-off run's reports; the shift mode's hold paths are the same as the
+functional mode's):
+
+::
+
+   func setup, slow:  0.176 ns  u_engine3.g_lane[1].u_sad.difference_q[97] -> u_engine3.g_lane[1].u_sad.partial_q[35], 23 cells, 7.363 ns of data
+                      0.287 ns  u_engine2.g_lane[2].u_sad.difference_q[103] -> u_engine2.g_lane[2].u_sad.partial_q[34], 26 cells
+                      0.342 ns  u_engine3.g_lane[1].u_sad.difference_q[97] -> u_engine3.g_lane[1].u_sad.partial_q[34], 22 cells
+                      0.345 ns  trk_tready -> u_tracker.credits[4], 19 cells, 2.952 ns of data
+                      0.370 ns  trk_tready -> u_tracker.credits[3], 18 cells
+   func hold, fast:   0.016 ns  pass_in[94] -> u_pass.pass_out[94], 2 cells
+                      0.024 ns  pass_in[134] -> u_pass.pass_out[134]
+                      0.032 ns  pass_in[72] -> u_pass.pass_out[72]
+   shift setup, slow: 13.295 ns rst_core_n -> u_engine2.g_lane[1].u_gate_query clock gates, 19 cells
+
+On this layout the clock is limited by the engines' SAD lanes, from the
+registered absolute differences to the partial sums, and then by the
+track output's ready input into the tracker's credit counter. These are
+the scout's figures, not those of a signed-off layout.
