@@ -190,8 +190,10 @@ Open:
   repair round routes all nets again.
 - The core clock's insertion delay on the routed extraction: 2.872 ns and
   1.123 ns of skew at the slow corner on `route-15` before any ECO round,
-  against 2.7 ns and 0.6 ns; the first round's balance brings the
-  registers within 2.378 to 2.829 ns on its own view (`eco-20`). The
+  against 2.7 ns and 0.6 ns; the rounds' balance meets the skew, and
+  after all four rounds of the fixed flow (`eco-25`) the own clock check
+  reads 2.845 ns (miss) and 0.450 ns at the slow corner, 1.434 ns and
+  0.331 ns at the fast corner (pending row `clock`). The
   latest registers hang below `clktree_2_2`, whose net routes 2,699 um
   round the table SRAMs; its global route detours already in the first
   pass and uses almost no TopMetal1, the only vertical layer across the
