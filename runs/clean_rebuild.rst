@@ -409,6 +409,33 @@ Worst setup +0.176 ns (functional mode, slow corner), worst hold
 0.364 ns. eco-24's layout, with the same fourth round on eco-23's third,
 passed sign-off's DRC deck (3 of 3 items, 32 minutes).
 
+A whole sign-off on eco-25's database followed (``signoff run
+signoff/cfm.toml -j 8``, without ``--record``, cores 0 to 7, 41 minutes):
+
+::
+
+   PASS  drc          3 of 3 items passed, 2448 s
+   PASS  goals        2 of 2 items passed, 0 s
+   FAIL  record       15 of 16 items passed, 0 s
+           fail hold_slack_ns: 0.015697, recorded as -0.18698 (within 0.169)
+   SIGNOFF FAIL cfm (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the design passed. ``record`` compared the run with the
+scout checkout's ``runs/signoff.csv``, which eco-23's recorded run had
+rewritten with its own figures (hold -0.187 ns); the project's
+``runs/signoff.csv`` is not changed by either. The own clock check on
+the same database, on that sign-off's extraction:
+
+::
+
+   clock-figures mode=func corner=slow sinks=12109 max_ns=2.8455 min_ns=2.3959 skew_ns=0.4497 tree=yes widest_fanout=8 parasitics=spef
+   clock-figures mode=func corner=fast sinks=12109 max_ns=1.4336 min_ns=1.1025 skew_ns=0.3312 tree=yes widest_fanout=8 parasitics=spef
+   clock: MISS func slow: insertion delay 2.845 ns over 2.7 ns
+
+These are a scout's figures, built stage by stage on copies: they say
+what the next clean rebuild on the fixed flow should give, not what it
+gives.
+
 The worst paths of those checks (``scripts/worst_paths.py`` on that
 sign-off run's reports; the shift mode's hold paths are the same as the
 functional mode's):

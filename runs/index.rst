@@ -894,7 +894,7 @@ is kept beside this table.
      -
      - Clean rebuilds on the 1.5 die
    * - eco-25
-     - eco-23's second round through the third round with the constraints read again after the balance and SRAM outputs buffered from 70%, then the fourth round with wide-rule nets routed again: sign-off's slack, electrical, parasitics, clocks, routing, antenna and LVS pass
+     - eco-23's second round through the third round with the constraints read again after the balance and SRAM outputs buffered from 70%, then the fourth round with wide-rule nets routed again: whole sign-off 29 checks passed, record failed against another scout run's figures; own clock check 2.845 ns
      - +0.176
      - 0
      - +0.016

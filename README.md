@@ -24,17 +24,17 @@ free of overflow and every round's detailed route converging; a scout
 running the same flow an hour ahead (runs `eco-20`, `eco-23`) took it
 through all four ECO rounds, the views, the whole sign-off and the own
 checks. That sign-off failed (`runs/clean_rebuild.rst`) on three faults
-of the ECO rounds, each now fixed at its cause and checked on the scout's
-databases: the fourth round's incremental route cut 104 clock trunk
-nets (LVS, routing, DRC), the rounds timed the inputs against a stale
-reference register (hold -0.134 ns), and one SRAM output's load grew 45%
-in the third round's reroute. With the fixes, the scout's third and
-fourth rounds again (`eco-25`) pass sign-off's slack (setup +0.176 ns,
-hold +0.016 ns), electrical, parasitics, clocks, routing, antenna and LVS
-checks, and the same fourth round on `eco-23` passes the DRC deck
-(`eco-24`). No clean rebuild has yet run on the fixed flow. The core clock's insertion delay stays over 2.7 ns, behind trunk
-nets that detour round the table SRAMs (`runs/clock_trunk_wires.rst`).
-See Status.
+of the ECO rounds, each now fixed at its cause: the fourth round's
+incremental route cut 104 clock trunk nets (LVS, routing, DRC), the
+rounds timed the inputs against a stale reference register (hold down to
+-0.187 ns), and one SRAM output's wire grew 45% in the third round's
+reroute. With the fixes, the scout's third and fourth rounds again
+(`eco-25`) passed every design check of a whole sign-off (29 checks;
+setup +0.176 ns, hold +0.016 ns), failing only `record`, which compared
+it with another scout run's figures. No clean rebuild has yet run on the
+fixed flow. The core clock's insertion delay stays over 2.7 ns (2.845 ns
+on `eco-25`, pending row `clock`), behind trunk nets that detour round the
+table SRAMs (`runs/clock_trunk_wires.rst`). See Status.
 
 The table below gives the last layout that was signed off, built by commit
 `2de9758` on the old die of 1,717.44 x 2,570.40 um (runs `cts-19`,
