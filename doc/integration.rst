@@ -119,9 +119,11 @@ keep that spread within the chip's skew budget, since the write bus is timed
 from copy to copy. The APB clock's tree is left to the tree builder.
 
 On the new die the core clock's tree is not finished: on the routed
-extraction of a trial layout (route-11) its latest sink reads 3.204 ns at
-the slow corner, over the specification's 2.7 ns. Do not budget the chip's
-tree on it until the release gives its own figures.
+extraction of a trial layout after all four ECO rounds (eco-25) its
+latest sink reads 2.845 ns at the slow corner, over the specification's
+2.7 ns, and 1.434 ns at the fast corner, with 0.450 ns and 0.331 ns of
+skew. Do not budget the chip's tree on it until the release gives its
+own figures.
 
 Resets
 ------
