@@ -522,7 +522,15 @@ one pin over its limit, ``u_table1.u_sram.u_macro/A_DOUT[3]`` at 69.93 fF
 against 64 fF, on a net that the round had left under the limit and then
 routed again; with the margin at 85%, on eco-23, the wire on
 ``u_table0``'s ``A_DOUT[0]`` went from 50.3 to 73.0 fF in the third
-round's reroute. The fourth round adds antenna diodes at SRAM inputs.
+round's reroute. The third round also buffers every SRAM output whose
+farthest load lies more than 200 um from the pin, whatever its load: on
+rebuild-8, ``u_table0``'s ``A_DOUT[1]`` drove a buffer 273 um away, and its
+wire went from 35.4 fF, under the margin, to 59.0 fF in the third round's
+reroute (69.72 fF at the pin in sign-off). A driver that a round has
+buffered keeps its old net's extracted parasitics in the timer until the
+net is routed again, so a round leaves such drivers out when it counts
+what is still over its limit; the design repair runs only on what is
+left. The fourth round adds antenna diodes at SRAM inputs.
 
 Antenna protection
 ------------------

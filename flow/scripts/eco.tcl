@@ -100,7 +100,44 @@ proc limit_violations { } {
   if { [env_var_exists_and_non_empty CFM_ECO_MACRO_CAP_MARGIN] } {
     set found [concat $found [macro_cap_violations [dict create {*}[join [lmap v $found { list [lindex $v 1] 1 }]]]]]
   }
+  if { [env_var_exists_and_non_empty CFM_ECO_MACRO_SPAN] } {
+    set found [concat $found [macro_span_violations [dict create {*}[join [lmap v $found { list [lindex $v 1] 1 }]]]]]
+  }
   return $found
+}
+
+# the output pin that drives a violation's pin, or "" for a port
+proc violation_driver { name } {
+  if { [string first / $name] < 0 } {
+    return ""
+  }
+  set pin [get_pins $name]
+  if { [get_property $pin direction] ne "output" } {
+    set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if { [llength $pin] != 1 } {
+      return ""
+    }
+  }
+  return [get_full_name $pin]
+}
+
+# violations whose driver the round has not buffered
+# A buffered driver keeps the extracted parasitics of its old net in the
+# timer until that net is routed again, so it still reads over its limit.
+# In the second and third rounds of rebuild-8, the 5 and 6 nets buffered on
+# their extracted load were all still counted over, and the design repair
+# then ran on that count; in eco-26 it split a fan-out with a buffer whose
+# routed net sign-off found at 342.3 fF over 300 fF.
+proc open_violations { } {
+  global load_handled
+  set open {}
+  foreach violation [limit_violations] {
+    set driver [violation_driver [lindex $violation 1]]
+    if { $driver eq "" || ![info exists load_handled] || ![dict exists $load_handled $driver] } {
+      lappend open $violation
+    }
+  }
+  return $open
 }
 
 # slew limits of the SRAMs' inputs
@@ -213,6 +250,37 @@ proc macro_cap_violations { known } {
     set load [expr { $high eq "" ? $low : max($low, $high) }]
     if { $load > $limit } {
       lappend found [list capacitance $name $limit $load]
+    }
+  }
+  return $found
+}
+
+# macro outputs whose farthest load is far from the pin
+# With CFM_ECO_MACRO_SPAN set to a distance in um, an SRAM output whose net
+# reaches a load pin further than that from the output pin (in x plus y)
+# counts as a violation, and its net gets a buffer, whatever its load on
+# the extraction: a round that routes every net again can lengthen such a
+# net far beyond its span.
+proc macro_span_violations { known } {
+  set found {}
+  set limit $::env(CFM_ECO_MACRO_SPAN)
+  foreach {name unused} [macro_pins [macro_cap_limits] 1 output $known] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lassign [$iterm getAvgXY] placed x y
+    if { !$placed } {
+      utl::error FLW 938 "No location for the pin $name"
+    }
+    set span 0
+    foreach other [[$iterm getNet] getITerms] {
+      if { $other eq $iterm } {
+        continue
+      }
+      lassign [$other getAvgXY] placed other_x other_y
+      set span [expr { max($span, abs($other_x - $x) + abs($other_y - $y)) }]
+    }
+    set span [expr { $span / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+    if { $span > $limit } {
+      lappend found [list span $name $limit $span]
     }
   }
   return $found
@@ -360,22 +428,13 @@ proc size_to_extracted_load { } {
     set wanted [dict create]
     foreach violation $violations {
       lassign $violation kind name limit value
-      if { [string first / $name] < 0 } {
+      set driver [violation_driver $name]
+      if { $driver eq "" || [dict exists $handled $driver] } {
         continue
       }
-      set pin [get_pins $name]
-      if { [get_property $pin direction] ne "output" } {
-        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-        if { [llength $pin] != 1 } {
-          continue
-        }
-      }
+      set pin [get_pins $driver]
       # the drive needed grows with the load over the limit
       set factor [expr { 1.25 * $value / $limit }]
-      set driver [get_full_name $pin]
-      if { [dict exists $handled $driver] } {
-        continue
-      }
       set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
       if { [$net getSigType] eq "CLOCK" } {
         continue
@@ -426,7 +485,7 @@ proc size_to_extracted_load { } {
   }
   set load_handled $handled
   set load_buffered $buffered
-  puts "ECO: $sized drivers sized and [expr { $buffered - $first_buffer }] nets buffered on their extracted load, [llength [limit_violations]] pins left over"
+  puts "ECO: $sized drivers sized and [expr { $buffered - $first_buffer }] nets buffered on their extracted load, [llength [open_violations]] pins left over on drivers not buffered"
 }
 
 file delete $report_file $::env(REPORTS_DIR)/6_0_eco_limits.rpt
@@ -524,8 +583,8 @@ proc fanout_without_diodes { } {
 set design_repair [expr { [dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout] }]
 if { [env_var_exists_and_non_empty CFM_ECO_FANOUT_WITHOUT_DIODES] } {
   set real_fanout [fanout_without_diodes]
-  set left [llength [limit_violations]]
-  puts "ECO: [dict get $before fanout] fan-out misses counted with the antenna diodes, $real_fanout without them; $left pins over their slew or capacitance limit"
+  set left [llength [open_violations]]
+  puts "ECO: [dict get $before fanout] fan-out misses counted with the antenna diodes, $real_fanout without them; $left pins over their slew or capacitance limit on drivers not buffered"
   if { $real_fanout == 0 && $left == 0 } {
     set design_repair 0
   }
