@@ -390,3 +390,64 @@ Whether that stall comes from the trunk's guides or from the step's 1,674
 diodes (747 on route-15's chain) was not separated, and no extraction or
 clock check was made, so the 2.085 ns of the trunk's first global route
 remains an estimate.
+
+Where rebuild-8's latest sinks lose time
+----------------------------------------
+
+On rebuild-8's last database (commit ``4ba23cb``) with sign-off's
+extraction of it at the slow corner, read outside the flow with the
+functional constraints and propagated clocks, the latest sinks are the
+pass-through registers (``u_pass.pass_out[143]`` and others, 2.90 ns).
+Their clock path, arrival at each stage's output (ns):
+
+::
+
+   clktree_port            0.135
+   clktree                 0.343   net to its 4 loads: 0.413 pF, 0.284 ns of wire
+   clktree_repeat_1_2_1    0.924   input slew 0.550 ns, stage 0.297 ns
+   clktree_repeat_1_2_2    1.088
+   clkbalance_765, _766    1.382   the ECO rounds' balance, 0.265 ns
+   clktree_1 ... clktree_1_0_3_3_0   2.397
+   clktree_pad_3024        2.637   the tree's small buffer, 0.239 ns
+   clktree_leaf_3024       2.866, register at 2.874
+
+The longest wire delays of the tree's upper nets, driver output to the
+latest load, were 0.291 ns on ``clktree_net`` (the top's four first
+segments, one driver) and 0.250 ns on ``clktree_2_2_net`` (the detour
+round the tables); the next was 0.117 ns. The balance had delayed this
+branch in an earlier round, and the later rounds' routes moved it to the
+latest.
+
+Four top buffers (route-20)
+---------------------------
+
+The top became four ``sg13g2_buf_16`` side by side at its old place, each
+driving one quadrant's first segment, all four driven by the clock pin's
+buffer (commit ``3aef9c3``). route-20 ran the tree, global route and
+detailed route of that change on rebuild-8's placement (its
+``3_place.odb``, the same as rebuild-11's), eight threads, in 41 minutes;
+the detailed route ended with no violation. Clock checks
+(``scripts/clock_stages.py``), insertion delay and skew in ns, slow and
+fast corner, the routed stage on sign-off's extraction
+(``signoff run --only parasitics``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - rebuild-8
+     - route-20
+   * - tree, placement estimate
+     - 2.498 / 0.694, 1.386 / 0.474
+     - 2.556 / 0.699, 1.447 / 0.463
+   * - routed, sign-off's extraction
+     - 2.872 / 1.123, 1.465 / 0.677
+     - 2.512 / 0.787, 1.238 / 0.432
+
+The placement estimate reads the split top 0.06 ns later; the routed
+tree is 0.36 ns earlier at the slow corner. The flow's own report of the
+routed block, before any ECO round, read worst setup -1.797 ns and worst
+hold -0.194 ns, against -2.701 and -0.436 ns on rebuild-8. The ECO rounds
+balance the tree to within 0.45 ns of its latest sink, so the skew is
+theirs to meet; whether the insertion delay stays under 2.7 ns through
+them is measured by the clean rebuild of that commit (rebuild-12).

@@ -983,3 +983,21 @@ is kept beside this table.
      - 0
      - 1.473
      - Clean rebuilds on the 1.5 die
+   * - eco-27
+     - second and third ECO rounds of commit ``9b42981`` (buffered drivers left out of the count that decides the design repair; SRAM outputs with a load over 200 um away buffered in the third) on rebuild-8's first round: the second round buffered 5 nets and left 0 pins over on drivers not buffered, so its design repair did not run; the third buffered 7 nets, 5 of them for their span, and skipped its design repair too (the third round read the second's layout at worst setup +0.067 ns and hold +0.052 ns on sign-off's extraction); stopped in the third round's route to free the cores
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die
+   * - route-20
+     - tree, global route and detailed route of the four top buffers (commit ``3aef9c3``) on rebuild-8's placement: no overflow, no violation; insertion delay 2.512 ns, skew 0.787 ns (slow) on sign-off's extraction, against 2.872 and 1.123 ns on rebuild-8's route, before any ECO round
+     - -1.797
+     - -108.02
+     - -0.194
+     - 0
+     - 0
+     -
+     - Clock trunk wires on the 1.5 die
