@@ -603,3 +603,99 @@ out again (commit ``b97fb70``), and release 1.0 stays on rebuild-8's fourth
 round. A round that leaves the pins that it has just buffered out of the
 count that decides the design repair has not been tried; it is a change
 to every round's script, so it needs a new clean rebuild.
+
+Rebuild-11
+----------
+
+Rebuild-11 ran ``make signoff`` on commit ``9b42981`` from an empty build
+folder on cores 0 to 7 at eight threads, uninterrupted, in 4 hours 15
+minutes. It takes the two changes to the ECO rounds of that commit: the
+third round buffers every SRAM output whose farthest load lies more than
+200 um from its pin, and a round leaves the drivers that it has buffered
+out of the count that decides its design repair. Stage times from its
+stamps (minutes:seconds):
+
+::
+
+   synthesis 0:32, floorplan 0:29, placement 5:55, clock tree 3:44,
+   global route 11:31, detailed route with fill and GDS 26:38,
+   first ECO round 56:55, second 45:48, third 48:24, fourth 9:39,
+   views and whole sign-off with the own checks beside it 45:40
+
+Its databases equal rebuild-8's byte for byte through the detailed route
+(``6_final.odb`` of the base variant), so the flow repeats exactly at
+eight threads. From the first round on the two differ: in each of the
+first three rounds every pin still counted over its limit after the
+sizing lay on a driver that the round had buffered (70, 2 and 8 pins),
+so no round ran the design repair:
+
+::
+
+   first round:  600 drivers sized and 52 nets buffered, 0 pins left over on drivers not buffered; 2338 cells changed
+   second round: routed block: worst setup 0.109 ns, worst hold -0.105 ns, setup 0, hold 1, slew 3
+                 11 drivers sized and 2 nets buffered; 154 cells changed, 67,319 nets routed again
+   third round:  routed block: worst setup 0.099 ns, worst hold 0.046 ns, setup 0, hold 0, capacitance 2
+                 3 drivers sized and 8 nets buffered (SRAM outputs over 200 um among them); 67 cells changed
+   fourth round: 2628 SRAM inputs, worst ratio 209.6 (u_table0 A_WEN), 20 at or over 150; 20 diodes, 956 nets routed again;
+                 after: worst ratio 144.5; 0 input ports join a gate below their diode
+
+Every detailed route converged. The whole sign-off (``--record``) ended
+in SIGNOFF FAIL with 28 checks passed:
+
+::
+
+   FAIL  rebuilt      0 of 4 items passed
+           fail views/cfm.lef: differs from build/views/cfm.lef
+           fail views/cfm_slow.lib: 1532 entries differ from build/views/cfm_slow.lib: cfm/feat_ready/timing/cell_rise/values (3.12963 against 3.18154), ...
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 8 pins over; worst place13140/A 2.571 ns (at most 2.507), ANTENNA_1461/A 2.571 ns (at most 2.507)
+           fail slew/shift/slow_1p08V_125C: 8 pins over; (the same pins)
+   PASS  slack        42 of 42 items passed
+   SIGNOFF FAIL cfm (not signed off): 28 passed; failed: electrical, rebuilt; not applicable: frozen, levels, faults, record
+   figures: setup_slack_ns=0.331775 hold_slack_ns=0.059181 clock_skew_ns=0.417 port_skew_ns=0.240
+            clock_slew_ps=44.3 ir_drop_pct=0.266 power_mw=132.4 placed_cells=68609 cell_area_um2=1469506
+
+Every SRAM output is within its limit: the capacitance miss of rebuild-8
+is gone. ``rebuilt`` fails because the committed views are release 1.0's,
+built from rebuild-8's layout, which this rebuild no longer equals; a
+rebuild can only pass it at a commit that holds its own views. The 8
+pins over their slew limit lie on two nets, read outside the flow on the
+fourth round's database with sign-off's extraction at the slow corner:
+
+::
+
+   _047721_: driver _122646_/Y (sg13g2_nor2b_1) at y = 1,208 um, loads place13139/A and place13140/A
+             (sg13g2_buf_1) and four antenna diodes at y = 682 to 735 um; 195 fF of wire; slew 2.571 ns against 2.507 ns
+   u_table0.u_sram.u_macro/A_WEN: slew 0.616 ns against 0.595 ns; the fourth round put a diode on this input (ratio 209.6)
+
+Both moved after the third round's repair, the second with the fourth
+round's diode and reroute; no round repairs after the fourth.
+
+The own checks beside the sign-off passed but for the clock check: pins,
+scan, xsim, outline, floorplan, tm2, model, rejects and clock-stages
+passed. The clock check read sign-off's extraction of the fourth round:
+2.874 ns and 0.439 ns of skew at the slow corner, 1.433 and 0.325 ns at
+the fast corner, in both modes. ``make clock-stages``:
+
+::
+
+   stage   corner  insertion ns  skew ns
+   cts     slow    2.498         0.694     (placement estimate)
+   cts     fast    1.386         0.474
+   route   slow    2.872         1.123     (sign-off's extraction from here on)
+   route   fast    1.465         0.677
+   eco     slow    2.865         0.479
+   eco2    slow    2.854         0.428
+   eco3    slow    2.744         0.402
+   eco4    slow    2.874         0.439
+   eco4    fast    1.433         0.325
+
+The worst paths of its sign-off (``scripts/worst_paths.py``, the first of
+each mode and check):
+
+::
+
+   func setup, slow:  0.332 ns  trk_tready -> u_tracker.credits[4], 19 cells
+   func hold, fast:   0.059 ns  u_store0.data[113] -> u_store0.u_sram_hi (SRAM input), 4 cells
+   shift setup, slow: 13.492 ns rst_core_n -> u_tracker.g_buffer[12].u_gate_entry clock gates, 15 cells
+   shift hold, fast:  0.059 ns  pass_in[141] -> u_pass.pass_out[141], 2 cells

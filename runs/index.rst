@@ -1001,3 +1001,12 @@ is kept beside this table.
      - 0
      -
      - Clock trunk wires on the 1.5 die
+   * - rebuild-11
+     - ``make signoff`` at ``9b42981`` from an empty build folder, 4 h 15 min: every SRAM output within its limit; SIGNOFF FAIL, 28 passed, electrical (8 pins over their slew limit on two nets, worst 2.571 ns against 2.507 ns) and rebuilt (views of release 1.0); clock 2.874 ns on sign-off's extraction
+     - +0.332
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1.470
+     - Clean rebuilds on the 1.5 die

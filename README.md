@@ -30,8 +30,20 @@ specification's 2.7 ns (pending row `clock`). Each target has missed
 after three or more different attempts, so the release goes on from this
 layout, as `doc/release.rst` says, with the abstract and the timing models
 committed in `views/`. The release commit changes no flow input from
-`4ba23cb`; after it, only a comment in `flow/config.mk` has moved, which
-makes the next `make signoff` start again from synthesis.
+`4ba23cb`.
+
+Since the release, a second clean rebuild, `rebuild-11` (one `make
+signoff` from an empty build folder at commit `9b42981`, 4 h 15 min on
+eight threads), took two changes to the ECO rounds and cleared the SRAM
+output's capacitance miss, with setup at +0.332 ns and hold at +0.059 ns.
+Its sign-off still ended in SIGNOFF FAIL, 28 checks passing: `electrical`
+on 8 pins over their slew limit on two nets (worst 2.571 ns against
+2.507 ns, moved by the fourth ECO round's reroute), and `rebuilt`, since
+the committed views are release 1.0's and its layout differs. Its own
+clock check read 2.874 ns. The tree's top has since become four buffers
+(commit `3aef9c3`), which took the routed tree from 2.872 to 2.512 ns
+before the ECO rounds (`route-20`); no clean rebuild of that commit has
+finished yet. The table below keeps release 1.0's figures.
 
 ## Targets and results
 
@@ -137,6 +149,10 @@ Closed:
   `runs/worst_paths.txt`
 - Own checks of `rebuild-8` that pass: pins, scan, xsim, outline,
   floorplan, tm2, model, rejects and clock-stages
+- A second clean rebuild (`rebuild-11`, commit `9b42981`) repeats
+  `rebuild-8`'s databases byte for byte through the detailed route, so
+  the flow repeats exactly at eight threads; after its ECO rounds every
+  SRAM output is within its limit, and the same own checks pass
 - Hand-off views of release 1.0 (`make views`), the abstract and the three
   timing models committed in `views/` and named in `[[rebuilt]]`, the
   Integration notes with the release's figures, and `doc/release.rst`
@@ -145,33 +161,33 @@ Closed:
 
 Open:
 
-- Sign-off fails on one pin: `u_table0.u_sram.u_macro/A_DOUT[1]` at
-  69.72 fF against 64 fF at the slow corner (pending row `electrical`).
-  The third ECO round buffers SRAM outputs over 70% of their limit on the
-  second round's extraction, where this net read 39.6 fF, and then routes
-  every net again, which grew it. A fifth round that repaired on
-  sign-off's extraction of the last layout (`eco-26`) buffered it, but its
-  design repair, run on a stale count of that pin, left a new net at
-  342.3 fF against 300 fF, so it was taken out again
-  (`runs/clean_rebuild.rst`).
-- The core clock's insertion delay: 2.901 ns at the slow corner on
-  sign-off's extraction, against 2.7 ns (pending row `clock`). Inside
-  `rebuild-8` the own clock check read the flow's own extraction (2.782
-  ns); `make signoff` now gives it sign-off's extraction (commit
-  `b9de34c`), and the 2.901 ns comes from that check run on rebuild-8's
-  database with its sign-off's parasitics. The latest
-  registers hang below `clktree_2_2`, whose net the global route takes
-  round the table SRAMs. The router's resistance-aware mode crossed the
-  tables on TopMetal1 (2.134 ns on an unfinished route, `route-18`) but
-  crowded TopMetal1 over the memory column, and its detailed route did not
-  converge (`route-17`). Routing the trunk alone before every other net
-  kept the crossing through the global route step (`grt-36`), but its
-  detailed route stalled at 903 violations (`route-19`); whether the
-  trunk's guides or the step's 1,674 antenna diodes cause that is not
-  yet separated (`runs/clock_trunk_wires.rst`).
+- Sign-off fails on `electrical`. Release 1.0's layout (`rebuild-8`) has
+  one SRAM output over its limit: `u_table0.u_sram.u_macro/A_DOUT[1]` at
+  69.72 fF against 64 fF at the slow corner. On `rebuild-11` every SRAM
+  output is within its limit, since the third ECO round now also buffers
+  every SRAM output whose load lies more than 200 um away and no round
+  runs its design repair on a stale count; but 8 pins are over their slew
+  limit at the slow corner: a `sg13g2_nor2b_1` driving 195 fF of wire to
+  loads 500 um away (2.571 ns against 2.507 ns) and `u_table0`'s `A_WEN`,
+  which the fourth round gave a diode (0.616 ns against 0.595 ns). Both
+  moved after the third round's repair, and no round repairs after the
+  fourth (pending row `electrical`, `runs/clean_rebuild.rst`).
+- Sign-off fails on `rebuilt` at every rebuild whose layout differs from
+  release 1.0's: the views of the next candidate layout must be committed
+  and rebuilt at that commit (pending row `rebuilt`).
+- The core clock's insertion delay: 2.874 ns at the slow corner on
+  sign-off's extraction of `rebuild-11` (2.901 ns on `rebuild-8`),
+  against 2.7 ns (pending row `clock`). On `rebuild-8` the top buffer's
+  net to its four quadrants took 0.29 ns of wire and `clktree_2_2`'s net,
+  which the global route takes round the table SRAMs, 0.25 ns
+  (`runs/clock_trunk_wires.rst`). Five changes to the clock's routing
+  were tried and not kept. The sixth, four top buffers (commit
+  `3aef9c3`), took the routed tree to 2.512 ns before the ECO rounds
+  (`route-20`); whether it stays under 2.7 ns through them is open.
 - Hold margin: the worst hold slack is +0.064 ns at the fast corner
-  (`pass_in` to `u_pass`), with the specification's 50 ps uncertainty
-  already counted.
+  (`pass_in` to `u_pass`) on release 1.0 and +0.059 ns on `rebuild-11`
+  (an SRAM input of `u_store0`), with the specification's 50 ps
+  uncertainty already counted.
 - Sign-off's antenna check leaves out the SRAMs' own metal behind their
   inputs (pending row `antenna-sram`, a `tool:` row); the project's
   estimate (`flow/scripts/sram_antenna.tcl`) stands in, leaving out cut
