@@ -30,9 +30,11 @@ eco3_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco2/6_final.odb $(FLOW_SETTI
 eco4_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco3/6_final.odb $(FLOW_SETTINGS) \
 	$(DIODE_SCRIPTS:%=flow/scripts/%.tcl) flow/eco4.mk
 DIODE_SCRIPTS = eco_diodes eco_route sram_antenna views_antenna global_route
-LAST_ECO = eco4
+eco5_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4/6_final.odb $(FLOW_SETTINGS) \
+	$(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco5.mk
+LAST_ECO = eco5
 
-.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 eco5 check-floorplan clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -44,6 +46,7 @@ eco: $(STAMPS)/eco.done
 eco2: $(STAMPS)/eco2.done
 eco3: $(STAMPS)/eco3.done
 eco4: $(STAMPS)/eco4.done
+eco5: $(STAMPS)/eco5.done
 
 # A stage reruns when the content of its inputs changes: each hash file is
 # rewritten only when the hash differs, and the stage depends on its date.
@@ -134,6 +137,11 @@ $(STAMPS)/eco4.done: $(STAMPS)/eco4.hash
 	$(ORFS) FLOW_VARIANT=eco4 $(eco4_from) $(eco4_settings) do-6_report do-gds
 	touch $@
 
+# last repair
+# The fifth round repairs on sign-off's extraction of the fourth round's
+# layout and routes only what it changes (flow/eco5.mk).
+$(eval $(call eco_round,eco5,eco4,eco4))
+
 check-floorplan: place
 	CFM_BUILD=$(FLOW_BUILD) openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -222,7 +230,8 @@ CLOCK_STAGES = cts=$(RESULTS)/4_cts.odb grt=$(RESULTS)/5_1_grt.odb \
 	route=$(RESULTS)/6_final.odb$(call stage_spefs,base) \
 	eco=$(ECO_DIR)/eco/6_final.odb$(call stage_spefs,eco) \
 	eco2=$(ECO_DIR)/eco2/6_final.odb$(call stage_spefs,eco2) \
-	eco3=$(ECO_DIR)/eco3/6_final.odb eco4=$(ECO_DIR)/eco4/6_final.odb$(call stage_spefs,eco4)
+	eco3=$(ECO_DIR)/eco3/6_final.odb eco4=$(ECO_DIR)/eco4/6_final.odb$(call stage_spefs,eco4) \
+	eco5=$(ECO_DIR)/eco5/6_final.odb$(call stage_spefs,eco5)
 
 .PHONY: clock-stages
 clock-stages: $(LAST_SPEFS)/slow_1p08V_125C.spef

@@ -484,9 +484,9 @@ ECO rounds
 
 You repair the routed block in ECO rounds, each on sign-off's own
 extraction of the stage before. ``make eco`` starts from the routed block,
-and ``make eco2``, ``make eco3`` and ``make eco4`` each start from the
-round before. The first round's settings are those that seven rounds on
-the tree builder's clock tree came to, and their reasons stand beside them
+and ``make eco2`` to ``make eco5`` each start from the round before. The
+first round's settings are those that seven rounds on the tree builder's
+clock tree came to, and their reasons stand beside them
 in the round's settings. The second round repeats them. The first three
 rounds begin by balancing the core clock's tree (see Clock tree), and then
 read the flow's constraints again, so that the port budgets count from the
@@ -508,10 +508,10 @@ no repair had touched or neighboured, whose net was routed again among
 wires that stayed in place. The rounds therefore route every signal net
 again from its guides, since such a route needs no access point that a
 kept wire covers; on the 1.5 die an incremental reroute still stopped
-with DRT-1231 on an unchanged cell (eco-21, eco-22). The fourth round,
-which changes a few cells, routes only their nets and their neighbours'
-again, and with them every net on a non-default rule (the clock trunk's
-wide rule): started on wires that it had not drawn, the detailed router
+with DRT-1231 on an unchanged cell (eco-21, eco-22). The fourth and fifth
+rounds, which change a few cells, route only their nets and their
+neighbours' again, and with them every net on a non-default rule (the
+clock trunk's wide rule): started on wires that it had not drawn, the detailed router
 wrote 104 of those nets back with a segment cut to a point (eco-23).
 
 A round's detailed route stops after 24 iterations, and the markers of a
@@ -536,6 +536,19 @@ buffered keeps its old net's extracted parasitics in the timer until the
 net is routed again, so a round leaves such drivers out when it counts
 what is still over its limit; the design repair runs only on what is
 left. The fourth round adds antenna diodes at SRAM inputs.
+
+A margin cannot cover every move of a full reroute: on rebuild-8,
+``u_table0``'s ``A_DOUT[1]`` read 39.6 fF on the extraction that the third
+round repaired on, under the margin, and 69.7 fF at sign-off; on
+rebuild-11, two nets that the third round had left under their slew
+limit were over it after the fourth round's diodes and reroute. The fifth
+round therefore repairs on sign-off's extraction of the fourth round's
+layout, with the third round's SRAM output margin, its sizing on the
+extracted load and its timing repair, and routes again only the nets of
+the cells that it changes, their neighbours' and the trunk's wide-rule
+nets (910 nets on rebuild-11's layout, eco-28, against 67,374 in the
+third round), so far fewer loads move after the repair than in a full
+reroute.
 
 Antenna protection
 ------------------

@@ -102,13 +102,13 @@ placed database.
 | `make bench` | builds the bench with Verilator and runs its seven runs |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stages through placement, into `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make eco3`, `make eco4` | clock tree, global route, detailed route with fill and GDS, the three repair rounds on the routed database (settings in `flow/eco.mk`, `flow/eco2.mk` and `flow/eco3.mk`) and the antenna diode round (`flow/eco4.mk`) |
+| `make cts`, `make grt`, `make route`, `make eco` to `make eco5` | clock tree, global route, detailed route with fill and GDS, the three repair rounds on the routed database (settings in `flow/eco.mk`, `flow/eco2.mk` and `flow/eco3.mk`), the antenna diode round (`flow/eco4.mk`) and the last repair, which routes only what it changes (`flow/eco5.mk`) |
 | `make check-floorplan` | floorplan, pin and scan checks on the placed database |
 | `make check-pins`, `check-scan`, `check-xsim`, `check-clock`, `check-outline`, `check-tm2`, `check-model` | the project's own checks beside sign-off (`check-clock` reads sign-off's extraction of the last ECO round when `make signoff` runs it) |
 | `make check-rejects` | shows each own check failing on a bad input |
 | `make views`, `make check-model` | hand-off views in `build/views`, and each Liberty model against the block's own timing |
 | `make clock-stages` | the core clock's insertion delay and skew at every stage of the flow |
-| `make signoff` | rebuilds through the fourth ECO round and the views, then runs the whole sign-off (recording its figures) with every own check beside it |
+| `make signoff` | rebuilds through the fifth ECO round and the views, then runs the whole sign-off (recording its figures) with every own check beside it |
 | `make picture` | the layout picture above |
 
 ## Documents
