@@ -333,12 +333,7 @@ on the placement estimate, which widened the skew.
 Above the gates and the small buffers stands a tree of ``sg13g2_buf_16``
 with a fanout of 4. A buffer beside the clock pin drives its top, which
 stands at the core's middle width, 40 um south of the table SRAMs. The top
-is four buffers side by side, one for each quadrant's first segment: with
-one buffer there (rebuild-8), its net of 0.41 pF took 0.29 ns at the slow
-corner on sign-off's extraction, with 0.55 ns of slew at the repeaters
-behind it; with four (route-20, from rebuild-8's placement),
-the routed tree's insertion delay fell from 2.872 to 2.512 ns before any
-ECO round. The top cuts its sinks at the core's middle height into the memory column's lower
+cuts its sinks at the core's middle height into the memory column's lower
 and upper halves and the open core's. Each level below cuts its region
 into four parts with equal numbers of sinks, over as many levels as an
 average of 32 sinks per region calls for, and each buffer of the last

@@ -16,7 +16,7 @@ foreach net [$block getNets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [regexp {^clktree(_repeat|_top)?(_[0-9]+)*$|^clktree_port$} [[$iterm getInst] getName]] } {
+    if { [$iterm isOutputSignal] && [regexp {^clktree(_repeat)?(_[0-9]+)*$|^clktree_port$} [[$iterm getInst] getName]] } {
       $net setNonDefaultRule $ndr
       incr trunk_nets
       break

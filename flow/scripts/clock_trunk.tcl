@@ -305,18 +305,7 @@ proc cfm_tree_node { items levels name driver_net { top 0 } } {
         set y [expr { min($y, [lindex $outline 1] - 40.0) }]
       }
     }
-    # Give each quadrant a driver of its own at the top
-    # One driver for the four quadrants' first segments carried 0.41 pF, and
-    # its net alone took 0.29 ns at the slow corner on sign-off's extraction
-    # of rebuild-8, with 0.55 ns of slew at the repeaters behind it.
-    set tops {}
-    set number 0
-    foreach child $children {
-      lappend tops [cfm_tree_buffer $master "${name}_top_$number" [list $child] $driver_net \
-        [list [expr { ($x0 + $x1) / 2 }] $y]]
-      incr number
-    }
-    return $tops
+    return [cfm_tree_buffer $master $name $children $driver_net [list [expr { ($x0 + $x1) / 2 }] $y]]
   }
   return [cfm_tree_buffer $master $name $children $driver_net]
 }
@@ -486,7 +475,7 @@ proc cfm_build_core_tree { clock } {
   set box [$port getBBox]
   set port_item [list {} [expr { ([$box xMin] + [$box xMax]) / 2 / $dbu }] \
     [expr { ([$box yMin] + [$box yMax]) / 2 / $dbu }]]
-  set root [cfm_tree_buffer $master clktree_port $top $root_net]
+  set root [cfm_tree_buffer $master clktree_port [list $top] $root_net]
   set root_inst [[lindex $root 0] getInst]
   lassign [cfm_tree_free_point [lindex $port_item 1] [lindex $port_item 2]] x y
   $root_inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
