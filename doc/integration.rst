@@ -232,7 +232,10 @@ Hand-off views
 round's database. The abstract and the three timing models are also
 committed in ``views/``, and every ``make signoff`` requires its rebuild to
 equal them (sign-off's ``rebuilt`` check). Every view of release 1.0 was
-built by run rebuild-8 at commit ``4ba23cb``.
+built by run rebuild-8 at commit ``4ba23cb`` and is committed at the
+release commit ``21f1206``; from commit ``18f6753`` on, ``views/`` holds
+the views of run eco-28, which is not released, and whose figures this
+page does not give.
 
 .. list-table::
    :header-rows: 1

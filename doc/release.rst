@@ -23,7 +23,9 @@ Contents
 
 The views are written by ``make views`` from the fourth ECO round's
 database. The abstract and the three timing models are committed in
-``views/`` as generated files, and sign-off's ``rebuilt`` check holds
+``views/`` at the release commit as generated files (later commits hold
+the views of the next candidate there; take release 1.0's from commit
+``21f1206``), and sign-off's ``rebuilt`` check holds
 every later ``make signoff`` to them. The other views are rebuilt on
 demand and are not committed.
 

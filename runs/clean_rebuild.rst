@@ -699,3 +699,59 @@ each mode and check):
    func hold, fast:   0.059 ns  u_store0.data[113] -> u_store0.u_sram_hi (SRAM input), 4 cells
    shift setup, slow: 13.492 ns rst_core_n -> u_tracker.g_buffer[12].u_gate_entry clock gates, 15 cells
    shift hold, fast:  0.059 ns  pass_in[141] -> u_pass.pass_out[141], 2 cells
+
+The fifth ECO round on rebuild-11 (eco-28)
+------------------------------------------
+
+The fifth round (``make eco5``, the round of commit ``d4a8ea4`` with its
+settings unchanged, now behind the count of ``9b42981`` that leaves
+buffered drivers out) ran in rebuild-11's build folder, followed by
+``make signoff`` there: the views, the whole sign-off and the own checks
+(cores 0 to 7, eight threads, 1 hour 3 minutes in all). The round read
+sign-off's extraction of the fourth round's layout:
+
+::
+
+   ECO: routed block: worst setup 0.167 ns, worst hold 0.047 ns, setup 0, hold 0, slew 8, capacitance 0, fanout 81, antenna 0, drc 0
+   ECO: pass 0 on the extracted load, 8 pins over, 2 drivers
+   ECO: 2 drivers sized and 0 nets buffered on their extracted load, 0 pins left over on drivers not buffered
+   ECO: 81 fan-out misses counted with the antenna diodes, 0 without them; 0 pins over their slew or capacitance limit on drivers not buffered
+   ECO: 2 cells changed, 6 with their neighbours, 910 nets routed again
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  rebuilt      0 of 4 items passed  (views of release 1.0)
+   SIGNOFF FAIL cfm (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+   figures: setup_slack_ns=0.313912 hold_slack_ns=0.048355 clock_skew_ns=0.448 port_skew_ns=0.253
+            clock_slew_ps=44.3 ir_drop_pct=0.266 power_mw=132.4 placed_cells=68609 cell_area_um2=1469515
+
+Every check but ``rebuilt`` passed. The own checks passed but for the
+clock check, which read 2.909 ns and 0.471 ns of skew at the slow corner
+and 1.438 and 0.328 ns at the fast corner on sign-off's extraction, in
+both modes; the models' worst figures were 2.45% (slow), 1.56% (typical)
+and 1.81% (fast). This run's views are committed in ``views/`` (commit
+``18f6753``), and ``signoff run --only rebuilt`` passes against them.
+The flow at that commit equals this run's (the flow files of ``9b42981``
+and the fifth round), and the flow repeats exactly at eight threads
+(rebuild-11 against rebuild-8), so a clean ``make signoff`` there is
+expected to rebuild these views; it has not been run. The sign-off of
+this run is not the block's sign-off: its layout was built in two
+``make`` runs at two commits.
+
+Rebuild-12
+----------
+
+Rebuild-12 ran ``make signoff`` on commit ``3aef9c3`` (four top buffers)
+from an empty build folder on cores 8 to 14 at eight threads. Through the
+detailed route its databases equal route-20's. The first ECO round's
+balance read the tree on sign-off's extraction from 1.703 to 2.482 ns at
+the slow corner (rebuild-11's first round: 1.731 to 2.844 ns). Its repair
+sized 678 drivers and buffered 84 nets, and it routed 66,520 nets again.
+That detailed route did not converge: after 50 iterations (42571, 12032,
+10205, 349, 124, 109, 105, 86, 86, 14, then between 7 and 25) it still
+had 11 violations, where every route of rebuild-11 had converged, so the
+run was stopped by hand after 3 hours 4 minutes. The violations' places
+were not read. The four top buffers were taken out of the flow again
+(commit ``05cf4c5``), so that the flow stays the one whose layout passes
+sign-off.

@@ -449,5 +449,11 @@ tree is 0.36 ns earlier at the slow corner. The flow's own report of the
 routed block, before any ECO round, read worst setup -1.797 ns and worst
 hold -0.194 ns, against -2.701 and -0.436 ns on rebuild-8. The ECO rounds
 balance the tree to within 0.45 ns of its latest sink, so the skew is
-theirs to meet; whether the insertion delay stays under 2.7 ns through
-them is measured by the clean rebuild of that commit (rebuild-12).
+theirs to meet. In the clean rebuild of that commit (rebuild-12), the
+first ECO round read the routed tree's sinks at 1.703 to 2.482 ns on
+sign-off's extraction (rebuild-11: 1.731 to 2.844 ns), but that round's
+detailed route did not converge (11 violations after 50 iterations), and
+the run was stopped (Clean rebuilds on the 1.5 die). The change was taken
+out again (commit ``05cf4c5``); where the stubborn violations lie, and
+whether they come from the four buffers' wide-rule nets at one place,
+was not read.

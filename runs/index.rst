@@ -1010,3 +1010,21 @@ is kept beside this table.
      - 0
      - 1.470
      - Clean rebuilds on the 1.5 die
+   * - rebuild-12
+     - ``make signoff`` at ``3aef9c3`` (four top buffers) from an empty build folder, cores 8 to 14: equal to route-20 through the detailed route; the first ECO round's balance read the tree at 1.703 to 2.482 ns, but its detailed route stalled (11 violations after 50 iterations); stopped after 3 h 4 min; the four top buffers taken out (``05cf4c5``)
+     -
+     -
+     -
+     -
+     - 11
+     -
+     - Clean rebuilds on the 1.5 die
+   * - eco-28
+     - fifth ECO round (``make eco5``) on rebuild-11's fourth, then views, whole sign-off and own checks in its build folder: 2 drivers sized, 910 nets routed again; SIGNOFF FAIL, 29 passed, only rebuilt failed (views of release 1.0); clock 2.909 ns; its views committed (``18f6753``)
+     - +0.314
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 1.470
+     - Clean rebuilds on the 1.5 die

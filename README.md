@@ -32,6 +32,10 @@ layout, as `doc/release.rst` says, with the abstract and the timing models
 committed in `views/`. The release commit changes no flow input from
 `4ba23cb`.
 
+Release 1.0's abstract and timing models are in `views/` at its commit
+`21f1206`; since commit `18f6753`, `views/` holds those of `eco-28`, the
+candidate for the next release (below).
+
 Since the release, a second clean rebuild, `rebuild-11` (one `make
 signoff` from an empty build folder at commit `9b42981`, 4 h 15 min on
 eight threads), took two changes to the ECO rounds and cleared the SRAM
@@ -39,11 +43,22 @@ output's capacitance miss, with setup at +0.332 ns and hold at +0.059 ns.
 Its sign-off still ended in SIGNOFF FAIL, 28 checks passing: `electrical`
 on 8 pins over their slew limit on two nets (worst 2.571 ns against
 2.507 ns, moved by the fourth ECO round's reroute), and `rebuilt`, since
-the committed views are release 1.0's and its layout differs. Its own
-clock check read 2.874 ns. The tree's top has since become four buffers
-(commit `3aef9c3`), which took the routed tree from 2.872 to 2.512 ns
-before the ECO rounds (`route-20`); no clean rebuild of that commit has
-finished yet. The table below keeps release 1.0's figures.
+the committed views were release 1.0's and its layout differs. A fifth
+ECO round that repairs on sign-off's extraction of the fourth and routes
+only what it changes, run on rebuild-11's layout in its build folder
+(`eco-28`), passed every sign-off check but `rebuilt` (29 passed, setup
++0.314 ns, hold +0.048 ns). That round is in the flow since commit
+`562bfc9`, and `eco-28`'s views are committed. The flow at the head
+equals `eco-28`'s, and the flow repeats exactly at eight threads
+(`rebuild-11` equals `rebuild-8` byte for byte through the detailed
+route), so one clean `make signoff` here is expected to end in SIGNOFF
+PASS; it has not been run, and **the block is not signed off**. Its own
+clock check would still miss: `eco-28` reads 2.909 ns. Four top buffers
+in the clock tree (`3aef9c3`) took the routed tree from 2.872 to
+2.512 ns before the ECO rounds (`route-20`), but the first ECO round's
+detailed route of their clean rebuild (`rebuild-12`) stalled, so they
+were taken out again (`05cf4c5`). The table below keeps release 1.0's
+figures.
 
 ## Targets and results
 
@@ -140,8 +155,10 @@ Closed:
   before placement
 - Scan replacement and eight balanced chains with lockup latches; the
   core clock's own tree; global and detailed route; three ECO rounds on
-  sign-off's extraction and a fourth that puts a diode at each SRAM input
-  that the project's estimate of the SRAM's own metal reads at 150 or more
+  sign-off's extraction, a fourth that puts a diode at each SRAM input
+  that the project's estimate of the SRAM's own metal reads at 150 or
+  more, and a fifth that repairs on sign-off's extraction of the fourth
+  and routes only what it changes
 - One `make signoff` from an empty build folder (`rebuild-8`, commit
   `4ba23cb`, 4 h 8 min on eight threads) rebuilds the block, with every
   detailed route converging; its figures are recorded in
@@ -154,39 +171,38 @@ Closed:
   the flow repeats exactly at eight threads; after its ECO rounds every
   SRAM output is within its limit, and the same own checks pass
 - Hand-off views of release 1.0 (`make views`), the abstract and the three
-  timing models committed in `views/` and named in `[[rebuilt]]`, the
+  timing models committed in `views/` at its commit and named in
+  `[[rebuilt]]` (at the head, `views/` holds `eco-28`'s), the
   Integration notes with the release's figures, and `doc/release.rst`
 - The design review's rows 17 to 21 (findings on the block as built at
   `367c62b`), each with what covers it
 
 Open:
 
-- Sign-off fails on `electrical`. Release 1.0's layout (`rebuild-8`) has
-  one SRAM output over its limit: `u_table0.u_sram.u_macro/A_DOUT[1]` at
-  69.72 fF against 64 fF at the slow corner. On `rebuild-11` every SRAM
-  output is within its limit, since the third ECO round now also buffers
-  every SRAM output whose load lies more than 200 um away and no round
-  runs its design repair on a stale count; but 8 pins are over their slew
-  limit at the slow corner: a `sg13g2_nor2b_1` driving 195 fF of wire to
-  loads 500 um away (2.571 ns against 2.507 ns) and `u_table0`'s `A_WEN`,
-  which the fourth round gave a diode (0.616 ns against 0.595 ns). Both
-  moved after the third round's repair, and no round repairs after the
-  fourth (pending row `electrical`, `runs/clean_rebuild.rst`).
-- Sign-off fails on `rebuilt` at every rebuild whose layout differs from
-  release 1.0's: the views of the next candidate layout must be committed
-  and rebuilt at that commit (pending row `rebuilt`).
-- The core clock's insertion delay: 2.874 ns at the slow corner on
-  sign-off's extraction of `rebuild-11` (2.901 ns on `rebuild-8`),
-  against 2.7 ns (pending row `clock`). On `rebuild-8` the top buffer's
-  net to its four quadrants took 0.29 ns of wire and `clktree_2_2`'s net,
-  which the global route takes round the table SRAMs, 0.25 ns
-  (`runs/clock_trunk_wires.rst`). Five changes to the clock's routing
-  were tried and not kept. The sixth, four top buffers (commit
-  `3aef9c3`), took the routed tree to 2.512 ns before the ECO rounds
-  (`route-20`); whether it stays under 2.7 ns through them is open.
+- No clean `make signoff` has passed sign-off. Release 1.0's layout
+  (`rebuild-8`) has one SRAM output over its limit:
+  `u_table0.u_sram.u_macro/A_DOUT[1]` at 69.72 fF against 64 fF at the
+  slow corner. On `rebuild-11` every SRAM output is within its limit, but
+  8 pins are over their slew limit at the slow corner (a
+  `sg13g2_nor2b_1` driving 195 fF of wire, 2.571 ns against 2.507 ns, and
+  `u_table0`'s `A_WEN` after the fourth round's diode, 0.616 ns against
+  0.595 ns). The fifth round cleared them on that layout (`eco-28`), in a
+  second `make` run; the clean rebuild of the head, which holds the fifth
+  round and `eco-28`'s views, is the next run (pending rows `electrical`
+  and `rebuilt`, `runs/clean_rebuild.rst`).
+- The core clock's insertion delay: 2.909 ns at the slow corner on
+  sign-off's extraction of `eco-28` (2.874 ns on `rebuild-11`, 2.901 ns
+  on `rebuild-8`), against 2.7 ns (pending row `clock`). On `rebuild-8`
+  the top buffer's net to its four quadrants took 0.29 ns of wire and
+  `clktree_2_2`'s net, which the global route takes round the table
+  SRAMs, 0.25 ns (`runs/clock_trunk_wires.rst`). Six changes to the
+  clock's routing or tree were tried and not kept; the sixth, four top
+  buffers, brought the routed tree to 2.512 ns before the ECO rounds, but
+  the first round's detailed route stalled at 11 violations (`rebuild-12`),
+  whose places were not read.
 - Hold margin: the worst hold slack is +0.064 ns at the fast corner
-  (`pass_in` to `u_pass`) on release 1.0 and +0.059 ns on `rebuild-11`
-  (an SRAM input of `u_store0`), with the specification's 50 ps
+  (`pass_in` to `u_pass`) on release 1.0, +0.059 ns on `rebuild-11` and
+  +0.048 ns on `eco-28`, with the specification's 50 ps
   uncertainty already counted.
 - Sign-off's antenna check leaves out the SRAMs' own metal behind their
   inputs (pending row `antenna-sram`, a `tool:` row); the project's
