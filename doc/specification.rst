@@ -509,8 +509,15 @@ neighbours' again, and with them every net on a non-default rule (the
 clock trunk's wide rule): started on wires that it had not drawn, the detailed router
 wrote 104 of those nets back with a segment cut to a point (eco-23).
 
-A round's detailed route stops after 24 iterations, and the markers of a
-route that has not converged by then are left to sign-off. Antenna repairs
+A round's detailed route stops after the flow's limit of iterations, and
+the markers of a route that has not converged by then are left to
+sign-off. The round's script means to stop it after 24, but the flow
+always sets ``DETAILED_ROUTE_END_ITERATION`` (64 by default), which the
+script takes instead, so the limit is 64: on rebuild-11 the second
+round's route ran to its 43rd iteration, and on rebuild-12 the first
+round's to its 53rd before the run was stopped. Holding the script to 24
+would change rebuild-11's second round, and so the layout whose views
+are committed; it waits for the next change to the layout. Antenna repairs
 follow the route, each with a route of its own. They act only on the few
 nets that the reroute leaves over the ratio (6 after the second round of
 eco-3).

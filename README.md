@@ -210,6 +210,12 @@ Open:
   areas and the cells' own Metal1.
 - The IR drop is measured with ideal supplies on every TopMetal1 pin, and
   the grid has no horizontal Metal5 straps over the logic area.
+- The ECO rounds' route script means to stop a detailed route after 24
+  iterations, but the flow's own `DETAILED_ROUTE_END_ITERATION` (64)
+  overrides it (the specification, section ECO rounds); the script's
+  comment misstates this and is left as it is until the next change to
+  the layout, since holding the limit to 24 would change `rebuild-11`'s
+  second round (43 iterations).
 - Each of the first three repair rounds routes every net again (40 to 57
   minutes each), since an incremental reroute stopped with DRT-1231 on an
   unchanged cell (`eco-21`, `eco-22`).
