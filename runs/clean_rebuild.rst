@@ -751,7 +751,25 @@ sized 678 drivers and buffered 84 nets, and it routed 66,520 nets again.
 That detailed route did not converge: after 50 iterations (42571, 12032,
 10205, 349, 124, 109, 105, 86, 86, 14, then between 7 and 25) it still
 had 11 violations, where every route of rebuild-11 had converged, so the
-run was stopped by hand after 3 hours 4 minutes. The violations' places
-were not read. The four top buffers were taken out of the flow again
+run was stopped by hand after 3 hours 4 minutes. The round was then run
+again in the same build folder with the route held to 20 iterations
+(``DETAILED_ROUTE_END_ITERATION=20``), which repeated the same counts and
+wrote the router's report of the 7 markers left, then stopped by hand in
+its antenna rounds:
+
+::
+
+   Metal Spacing  net _027630_                                  (154.98, 987.40) - (156.62, 988.70) on TopMetal1
+   Metal Spacing  VSS and u_engine3.g_lane[1].query_descriptor[18]  (130.38, 1023.98) - (130.88, 1182.82) on TopMetal1
+   Short          net6516 and VSS (two markers)                 (147.74, 990.66) - (147.94, 1018.15) on Metal4
+   Short          net6516 and an obstruction (two markers)      the same place on Metal4
+   Short          _022364_ and _027630_                         (154.98, 992.06) - (156.62, 1020.16) on TopMetal1
+
+All lie in one spot of the memory column near the die's west edge, 130
+to 157 um from it and 987 to 1,183 um up, on signal nets against the
+TopMetal1 supply straps and an SRAM's obstruction, far from the four top
+buffers at the core's middle width. The new tree changed the round's
+repair, and the round's full reroute then crowded that spot; no clock
+net is among the markers. The four top buffers were taken out of the flow again
 (commit ``05cf4c5``), so that the flow stays the one whose layout passes
 sign-off.

@@ -454,6 +454,7 @@ first ECO round read the routed tree's sinks at 1.703 to 2.482 ns on
 sign-off's extraction (rebuild-11: 1.731 to 2.844 ns), but that round's
 detailed route did not converge (11 violations after 50 iterations), and
 the run was stopped (Clean rebuilds on the 1.5 die). The change was taken
-out again (commit ``05cf4c5``); where the stubborn violations lie, and
-whether they come from the four buffers' wide-rule nets at one place,
-was not read.
+out again (commit ``05cf4c5``). The 7 markers that the route kept lie on
+signal nets in one spot of the memory column near the west edge (x 130
+to 157 um, y 987 to 1,183 um), against the TopMetal1 straps and an
+SRAM's obstruction; none is on a clock net or near the four top buffers.

@@ -199,7 +199,8 @@ Open:
   clock's routing or tree were tried and not kept; the sixth, four top
   buffers, brought the routed tree to 2.512 ns before the ECO rounds, but
   the first round's detailed route stalled at 11 violations (`rebuild-12`),
-  whose places were not read.
+  on signal nets in one spot of the memory column by the west edge, none
+  on a clock net; what crowds that spot in that round is not known.
 - Hold margin: the worst hold slack is +0.064 ns at the fast corner
   (`pass_in` to `u_pass`) on release 1.0, +0.059 ns on `rebuild-11` and
   +0.048 ns on `eco-28`, with the specification's 50 ps
