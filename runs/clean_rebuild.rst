@@ -735,7 +735,14 @@ and 1.81% (fast). This run's views are committed in ``views/`` (commit
 The flow at that commit equals this run's (the flow files of ``9b42981``
 and the fifth round), and the flow repeats exactly at eight threads
 (rebuild-11 against rebuild-8), so a clean ``make signoff`` there is
-expected to rebuild these views; it has not been run. The sign-off of
+expected to rebuild these views; it has not been run to its end.
+Rebuild-13, ``make signoff`` at commit ``057c732`` (that flow) from an
+empty build folder on cores 0 to 7, wrote databases equal to
+rebuild-11's byte for byte through the first ECO round (``6_final.odb``
+of the base and ``eco`` variants; the synthesized netlist differs only in
+the checkout's path in Yosys' source notes); it was stopped by hand in
+the second round, 1 hour 41 minutes in, since it could not end within
+the working session. The sign-off of
 this run is not the block's sign-off: its layout was built in two
 ``make`` runs at two commits.
 

@@ -1028,3 +1028,12 @@ is kept beside this table.
      - 0
      - 1.470
      - Clean rebuilds on the 1.5 die
+   * - rebuild-13
+     - ``make signoff`` at ``057c732`` (the flow of eco-28) from an empty build folder, cores 0 to 7: databases equal to rebuild-11's byte for byte through the first ECO round; stopped by hand in the second round
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clean rebuilds on the 1.5 die
