@@ -741,7 +741,7 @@ empty build folder on cores 0 to 7, wrote databases equal to
 rebuild-11's byte for byte through the first ECO round (``6_final.odb``
 of the base and ``eco`` variants; the synthesized netlist differs only in
 the checkout's path in Yosys' source notes); it was stopped by hand in
-the second round, 1 hour 41 minutes in, since it could not end within
+the second round, about 1 hour 43 minutes in, since it could not end within
 the working session. The sign-off of
 this run is not the block's sign-off: its layout was built in two
 ``make`` runs at two commits.
