@@ -458,3 +458,49 @@ out again (commit ``05cf4c5``). The 7 markers that the route kept lie on
 signal nets in one spot of the memory column near the west edge (x 130
 to 157 um, y 987 to 1,183 um), against the TopMetal1 straps and an
 SRAM's obstruction; none is on a clock net or near the four top buffers.
+
+Stall recovery in the first ECO round (eco-29)
+----------------------------------------------
+
+eco-29 ran the first ECO round again on rebuild-12's routed block (four
+top buffers), on a scratch branch that was not kept, cores 8 to 14, with
+two changes to ``flow/scripts/eco_route.tcl``: the detailed route stopped
+at the script's own 24 iterations, and where markers were left, the
+signal nets named in them lost their wires, were marked for the
+incremental global route (one pin disconnected and connected again) and
+were detailed-routed again, at most twice. Its repair equalled rebuild-12's
+(191 balance buffers, 205 hold buffers, 66,520 nets routed again), and so
+did its first detailed route, iteration by iteration, down to the same 7
+markers after 24 iterations (40 min 56 s):
+
+::
+
+   violations by iteration: 42571, 12032, 10205, 349, 124, 109, 105, 86, 86, 14, 14, 10, 10, 9, ... 7
+   ECO: 7 markers left, 4 signal nets routed again (attempt 1)
+   attempt 1, by iteration: 24, 54, 65, 64, 64, 18, 18, 14, ... 10 (24 iterations)
+   ECO: 10 markers left, 5 signal nets routed again (attempt 2)
+   attempt 2, by iteration: 30, 68, 98, 87, 87, 47, 47, 37, 37 (stopped by hand)
+
+The markers stayed in the same spot over ``u_store1.u_sram_hi``
+(x 122 to 157 um, y 985 to 1,183 um) and on the same nets: TopMetal1
+spacing and shorts between signal wires and the VSS strap, and
+``net6516`` (a scan-enable fan-out net with loads below and above that
+SRAM) shorted on Metal4 inside the SRAM's obstruction. These nets cross
+the SRAM, where TopMetal1 is the only vertical layer left, because the
+engine 3 lanes' registers stand on both sides of it. Whether the
+incremental global route gave them new guides was not read (it printed
+nothing); the detailed route behaved as if they had the same guides.
+The change is not kept. The spot needs fewer nets across that SRAM, or
+a global route that counts the TopMetal1 tracks beside the straps as
+lost, before the four top buffers can return.
+
+The round's balance also showed how it treats the tree's upper nodes. A
+node whose children stand behind repeaters (``clktree_repeat_*``) is
+taken as a branch of the last level, so the balance delays a whole
+quadrant there: rebuild-11's first round put 6 buffers before
+``clktree_0`` (its sinks from 1.731 to 2.368 ns) and 2 each before
+``clktree_1`` and ``clktree_3``, and rebuild-12's one before
+``clktree_2``. It never moves the latest sink at that round, but it
+leaves the quadrants just under it, so the later rounds' reroutes move
+the latest up (rebuild-11: 2.829 ns after the first round's balance,
+2.909 ns at the end). Not changed, since it changes the committed views.

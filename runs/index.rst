@@ -878,7 +878,7 @@ is kept beside this table.
    * - eco-23
      - eco-20 through the second to fourth ECO rounds, views, whole sign-off and own checks: SIGNOFF FAIL (routing, drc, lvs, parasitics: 104 trunk nets cut by the fourth round's incremental route; slack: input hold -0.134 ns fast; electrical: one SRAM output at 76.65 fF)
      -
-     - 
+     -
      - -0.134
      -
      - 0
@@ -1037,3 +1037,12 @@ is kept beside this table.
      -
      -
      - Clean rebuilds on the 1.5 die
+   * - eco-29
+     - rebuild-12's first ECO round again (four top buffers), with its detailed route held to 24 iterations and the nets of the last markers routed again from the incremental global route, twice; cores 8 to 14: the same 7 markers after 24 iterations, 10 after the first retry, 37 in the second, stopped; not kept
+     -
+     -
+     -
+     -
+     - 10
+     -
+     - Clock trunk wires on the 1.5 die
