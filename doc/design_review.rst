@@ -98,9 +98,9 @@ by their ``+test`` plusarg.
        the SRAM clock slew is held near 0.2 ns.
      - Hold in the whole sign-off runs on the ECO rounds' layouts: every
        SRAM input meets it at every corner and mode (eco-7 to eco-10 and
-       eco-13 and eco-14), and on rebuild-8 every endpoint meets it (worst
-       +0.064 ns). The SRAM clock slew is at most 0.066 ns at the slow
-       corner on rebuild-8, sharper than planned (``make check-clock``)
+       eco-13 and eco-14), and on rebuild-14 every endpoint meets it (worst
+       +0.048 ns). The SRAM clock slew is at most 0.065 ns at the slow
+       corner on rebuild-14, sharper than planned (``make check-clock``)
    * - 10
      - The outline was taken from the Q = 4 netlist, but Q may rise to 5 or
        6 later, which puts the start utilization at about 56 or 59%. The
@@ -165,8 +165,8 @@ by their ``+test`` plusarg.
        it on sign-off's extraction.
      - ``make check-clock`` on the final layout: on the old die 2.488 ns
        and 0.439 ns at the slow corner (eco-14); on the 1.5 die
-       2.901 ns and 0.447 ns at the slow corner, 1.426 ns and
-       0.324 ns at the fast corner (rebuild-8), so the insertion delay
+       2.909 ns and 0.471 ns at the slow corner, 1.438 ns and
+       0.328 ns at the fast corner (rebuild-14), so the insertion delay
        is not met (row 21).
    * - 16
      - The die is 2,570.40 / 1,717.44 = 1.4966 times as tall as wide, while
@@ -185,7 +185,7 @@ by their ``+test`` plusarg.
      - ``make check-outline`` holds the die's width to its height over 1.5
        within one site and fails on a die eight sites wider, the bad input
        of ``make check-rejects``; sign-off's ``die_area_um2`` goal
-       (4,404,637 um2 on rebuild-8)
+       (4,404,637 um2 on rebuild-14)
    * - 18
      - On nine inputs the block's wiring reached a gate on a lower layer
        than any diode, and a top's antenna checker that reads the LEF's
@@ -203,7 +203,7 @@ by their ``+test`` plusarg.
        ``feat_data[102]`` fails: its buffer's gate is reached on Metal2 and
        its diode on Metal3, round a supply strap's via pad on the pin's
        track. With input pins clear of the straps, the views of rebuild-8
-       show none (612 pins)
+       and rebuild-14 show none (612 pins)
    * - 19
      - The stricter antenna reading ran an edited copy of the kit's antenna
        deck by hand, outside sign-off.
@@ -222,20 +222,20 @@ by their ``+test`` plusarg.
      - The five worst setup paths (slow corner) and hold paths (fast
        corner) of each mode are kept from the final sign-off, with the
        units that they pass through.
-     - ``runs/worst_paths.txt``, from rebuild-8's whole sign-off by
+     - ``runs/worst_paths.txt``, from rebuild-14's whole sign-off by
        ``scripts/worst_paths.py``, and what a faster speed grade must change
-       first in the record of rebuild-8
+       first in the record of rebuild-14
    * - 21
      - The tree's insertion delay (2.488 ns against 2.7 ns) rested on a
        balance done on the placement estimate, with 0.21 ns left.
      - medium
      - Insertion delay and skew are reported at every stage of the flow,
        on sign-off's extraction where a round has one.
-     - ``make clock-stages`` in ``make signoff`` (rebuild-8's table in its
+     - ``make clock-stages`` in ``make signoff`` (rebuild-14's table in its
        record). The rounds balance the tree on the routed extraction: on
-       rebuild-8 the skew went from 1.123 ns after the detailed route
-       to 0.447 ns after the rounds at the slow corner, while the
-       insertion delay stayed over 2.7 ns (2.901 ns), behind a trunk
+       rebuild-14 the skew went from 1.123 ns after the detailed route
+       to 0.471 ns after the rounds at the slow corner, while the
+       insertion delay stayed over 2.7 ns (2.909 ns), behind a trunk
        net that routes round the table SRAMs; not met (open, pending row
        ``clock``)
 
@@ -243,4 +243,4 @@ The north corners of the die are about 3.4 mm of wire from the clock pin,
 and a stock tree may come close to the 2.7 ns insertion limit. The tree
 builder's tree missed it (3.140 ns on eco-10). The flow's own tree met it
 on the old die (2.488 ns on eco-14) and misses it on the 1.5 die
-(2.901 ns on rebuild-8).
+(2.909 ns on rebuild-14).

@@ -5,9 +5,9 @@ You place four copies of ``cfm`` in a row, west to east, one for each camera
 pair. Each copy is a flat hard macro with its own clock tree, power grid
 and scan chains. This page tells you how to place, connect and constrain
 it. The ports, registers and reset rules are in the Interface
-specification. Every figure on this page comes from release 1.0, whose
-layout and views were built by run rebuild-8, one ``make signoff`` from an
-empty build folder at commit ``4ba23cb``.
+specification. Every figure on this page comes from release 1.1, whose
+layout and views were built by run rebuild-14, one ``make signoff`` from an
+empty build folder at commit ``adbe12c``.
 
 Placement and abutment
 ----------------------
@@ -77,8 +77,8 @@ it (``make check-tm2``). Run horizontal TopMetal2 straps over the row of
 copies and drop vias onto every TopMetal1 strap.
 
 Sign-off measures the static IR drop with every TopMetal1 pin held at the
-ideal supply. On that assumption the block's own drop is 0.269% (3.23 mV)
-on ``VSS`` and 0.072% (0.86 mV) on ``VDD`` at 132.5 mW for the
+ideal supply. On that assumption the block's own drop is 0.266% (3.19 mV)
+on ``VSS`` and 0.071% (0.86 mV) on ``VDD`` at 132.4 mW for the
 sustained workload at the typical corner, against the specification's 3%
 per rail, so the block leaves about 2.7% of the supply to the chip's own
 grid down to the TopMetal1 pins. A strap that you
@@ -104,23 +104,23 @@ extraction of the routed block (``make check-clock``), are:
      - Skew (ns)
    * - ``func`` and ``shift``
      - slow (1.08 V, 125 C)
-     - 2.901
-     - 2.454
-     - 0.447
+     - 2.909
+     - 2.438
+     - 0.471
    * - ``func`` and ``shift``
      - fast (1.32 V, -40 C)
-     - 1.426
-     - 1.103
-     - 0.324
+     - 1.438
+     - 1.110
+     - 0.328
 
 The slow corner's insertion delay is over the specification's 2.7 ns (see
 the release notes' open items), so budget the chip's tree on these
 figures and not on the specification's. The SRAMs' clock pins stand at
-the early end of the window (2.456 to 2.635 ns at the slow corner,
-against 2.454 to 2.901 ns for all sinks).
+the early end of the window (2.468 to 2.640 ns at the slow corner,
+against 2.438 to 2.909 ns for all sinks).
 
 The Liberty models carry the tree's latency on the views' own extraction
-(see Hand-off views), which reads the tree 0.17 ns (latest) to 0.21 ns
+(see Hand-off views), which reads the tree 0.17 ns (latest) to 0.20 ns
 (earliest) earlier than sign-off's at the slow corner:
 
 .. list-table::
@@ -129,13 +129,13 @@ The Liberty models carry the tree's latency on the views' own extraction
    * - Model
      - ``clk_core`` latency, earliest to latest (ns)
    * - ``cfm_slow.lib``
-     - 2.245 to 2.736
+     - 2.236 to 2.743
    * - ``cfm_typ.lib``
-     - 1.442 to 1.857
+     - 1.452 to 1.862
    * - ``cfm_fast.lib``
-     - 0.998 to 1.335
+     - 1.005 to 1.346
 
-The block's registers may therefore be clocked up to 0.21 ns later than
+The block's registers may therefore be clocked up to 0.20 ns later than
 the slow model says. Allow that much in your setup margin on paths that start
 at the block's outputs and in your hold margin on paths that end at its
 inputs, or time those paths at the top with the block's netlist and
@@ -194,7 +194,7 @@ up to TopMetal1, the gate area (``ANTENNAGATEAREA``), the diffusion area
 wiring on that layer and the layers below, as they stand when that layer is
 made. Cut areas are not given. ``make views`` fails when an input's gate is
 reached on a lower layer than its diode, so a top's wire on the pin's
-layer always meets the diode first. In release 1.0 no input pin reaches
+layer always meets the diode first. In release 1.1 no input pin reaches
 a gate below its diode (612 pins). The 23 unused APB inputs
 (``paddr[1:0]``, ``pwdata[31:11]``) reach their diode and no gate. A layer
 without a figure on an output pin reaches no diffusion: a top's wire ending
@@ -214,9 +214,9 @@ clock's early and late arrivals. The slow model carries the latest, which
 setup needs. In the typical and fast models each clocked output arc lies
 midway between the two, so that a hold check at the top reads up to half
 that spread more than the earliest clock-to-output. The fast model's
-clocked outputs are moved down by up to 26.9 ps from the latest, and
-the typical model's by up to 31.1 ps, so the fast model reads up to
-26.9 ps more than the earliest clock-to-output. Allow that much in
+clocked outputs are moved down by up to 27.2 ps from the latest, and
+the typical model's by up to 29.4 ps, so the fast model reads up to
+27.2 ps more than the earliest clock-to-output. Allow that much in
 your hold margin on paths that start at the block's outputs, or
 time hold at the top with the block's netlist and SPEF.
 
@@ -228,14 +228,14 @@ propagated and sources nothing, so it reads in any STA tool session.
 Hand-off views
 --------------
 
-``make views`` writes the views to ``build/views`` from the fourth ECO
+``make views`` writes the views to ``build/views`` from the fifth ECO
 round's database. The abstract and the three timing models are also
 committed in ``views/``, and every ``make signoff`` requires its rebuild to
-equal them (sign-off's ``rebuilt`` check). Every view of release 1.0 was
-built by run rebuild-8 at commit ``4ba23cb`` and is committed at the
-release commit ``21f1206``; from commit ``18f6753`` on, ``views/`` holds
-the views of run eco-28, which is not released, and whose figures this
-page does not give.
+equal them (sign-off's ``rebuilt`` check). Every view of release 1.1 was
+built by run rebuild-14 at commit ``adbe12c``, which equalled the
+committed abstract and models (they were first written by run eco-28, on
+the same layout, and committed at ``18f6753``). Release 1.0's views, from
+run rebuild-8, are committed at its commit ``21f1206``.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +262,6 @@ page does not give.
        clock latency of the tree as built
      - ``views/``
 
-``make check-model`` finds each model within 2.44% (slow),
-1.55% (typical) and 1.81% (fast) of the block's own
+``make check-model`` finds each model within 2.45% (slow),
+1.56% (typical) and 1.81% (fast) of the block's own
 extracted timing at its corner, against 3%.

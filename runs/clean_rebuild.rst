@@ -780,3 +780,91 @@ repair, and the round's full reroute then crowded that spot; no clock
 net is among the markers. The four top buffers were taken out of the flow again
 (commit ``05cf4c5``), so that the flow stays the one whose layout passes
 sign-off.
+
+Rebuild-14
+----------
+
+Rebuild-14 ran ``make signoff`` on commit ``adbe12c`` (the flow of
+eco-28: the fifth ECO round in the flow and eco-28's views committed) from
+an empty build folder on cores 0 to 7 at eight threads, uninterrupted, in
+4 hours 33 minutes. Stage times from its stamps (minutes:seconds):
+
+::
+
+   synthesis 0:32, floorplan 0:29, placement 5:49, clock tree 3:39,
+   global route 10:40, detailed route with fill and GDS 26:02,
+   first ECO round 57:28, second 48:35, third 51:37, fourth 9:42,
+   fifth 12:27, views and whole sign-off with the own checks beside it 46:07
+
+Its databases equal rebuild-11's byte for byte through the fourth round,
+and its fifth round's ``6_final.odb`` equals eco-28's, so the layout is
+the one whose views are committed; the views that ``make views`` wrote
+equal those in ``views/`` (``cmp``). The whole sign-off (``--record``):
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  rebuilt      4 of 4 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cfm: 30 passed; not applicable: frozen, levels, faults, record
+   figures: setup_slack_ns=0.31391 hold_slack_ns=0.048355 power_mw=132.42 cell_area_um2=1.4695e+06
+            die_area_um2=4.4046e+06 wire_length_um=6.8365e+06
+
+The make run itself ended with status 2, because the own clock check
+failed (the own checks run with ``make -k``, so every other check ran).
+Its worst paths (``runs/worst_paths.txt``, the first of each mode and
+check):
+
+::
+
+   func setup, slow:  0.314 ns  trk_tready -> u_tracker.credits[4], 19 cells, 2.973 ns of data
+                      0.348 ns  u_engine1.g_lane[2].u_sad.difference_q[106] -> u_engine1.g_lane[2].u_sad.partial_q[34], 18 cells, 7.049 ns of data
+                      0.362 ns  u_writer.captured_data[119] -> u_writer.u_gate_count clock gate (split 17), 23 cells
+   func hold, fast:   0.048 ns  pass_in[141] -> u_pass.pass_out[141], 2 cells
+                      0.059 ns  u_store0.data[113] -> u_store0.u_sram_hi (SRAM input), 4 cells
+   shift setup, slow: 13.473 ns rst_core_n -> u_tracker.g_buffer[12].u_gate_entry clock gates, 15 cells
+   shift hold, fast:  0.048 ns  pass_in[141] -> u_pass.pass_out[141]; presetn -> u_apb_reset.stage1 at 0.065 ns
+
+The own checks beside it passed but for the clock check (pins, scan,
+xsim, outline, floorplan, tm2, model at 2.45%, 1.56% and 1.81%, rejects
+and clock-stages passed):
+
+::
+
+   clock: func slow: SRAM clock pins at 2.468 to 2.640 ns, other sinks at 2.438 to 2.909 ns; SRAM clock slew up to 0.065 ns
+   clock: func fast: SRAM clock pins at 1.118 to 1.303 ns, other sinks at 1.110 to 1.438 ns; SRAM clock slew up to 0.031 ns
+   CHECK FAIL clock: func slow: insertion delay 2.909 ns over 2.7 ns and 1 more
+
+The shift mode reads the same figures. ``make clock-stages``, functional
+mode (insertion delay and skew in ns; the placement estimate up to the
+global route, sign-off's extraction from the detailed route on):
+
+::
+
+   stage   slow            fast
+   cts     2.498  0.694    1.386  0.474
+   grt     2.498  0.693    1.386  0.473
+   route   2.872  1.123    1.465  0.677
+   eco     2.865  0.479    1.398  0.294
+   eco2    2.854  0.428    1.427  0.328
+   eco3    2.744  0.402    1.477  0.352
+   eco4    2.874  0.439    1.433  0.325
+   eco5    2.909  0.471    1.438  0.328
+
+The rounds' balance meets the skew from the first round on, while the
+latest sink never comes under 2.7 ns: the routed tree already reads
+2.872 ns before any round (Clock trunk wires on the 1.5 die).
+
+A faster speed grade must first shorten the path from the track output's
+``trk_tready`` input to the tracker's credit counter, 19 cells after the
+port's input budget: registering ``trk_tready`` at the port (with a skid
+entry so that no beat is lost) takes it off the critical list. The SAD
+lane's stage from the registered absolute differences to the partial sum
+(18 cells of adder tree, 0.348 ns) and the writer's path to its bucket
+counters' clock-gate enables (0.362 ns) come next, as on rebuild-8. The
+hold figures are those of the pass-through register and an SRAM input,
+which a faster clock does not change.

@@ -1046,3 +1046,12 @@ is kept beside this table.
      - 10
      -
      - Clock trunk wires on the 1.5 die
+   * - rebuild-14
+     - ``make signoff`` at ``adbe12c`` (eco-28's flow and views) from an empty build folder, cores 0 to 7, 4 h 33 min: databases equal to rebuild-11's and eco-28's byte for byte, views equal to the committed ones; SIGNOFF PASS, 30 passed; own checks pass but clock (2.909 ns on sign-off's extraction); release 1.1
+     - +0.314
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 1.470
+     - Clean rebuilds on the 1.5 die

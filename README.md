@@ -8,81 +8,54 @@ as an arrayable macro in IHP SG13G2 at a 118 MHz core clock, with eight
 tables. Four copies abut west to east on the chip, and each carries the
 chip's 144-bit frame-buffer write bus through one register.
 
-<img src="doc/images/cfm_final.png" width="240" alt="Layout of release 1.0">
+<img src="doc/images/cfm_final.png" width="240" alt="Layout of release 1.1">
 
-*Layout of release 1.0, run `rebuild-8` (`make picture`, drawn by
+*Layout of release 1.1, run `rebuild-14` (`make picture`, drawn by
 `scripts/layout_picture.py`): SRAM column over the full height on the
 west, the match tables in the middle, engines 0 to 3 in red, orange,
 yellow and green, stores' registers in cyan, crossbar in blue, writer in
 teal, tracker in pink, pass-through flops in white.*
 
-Release 1.0 is commit `21f1206` (tag `v1.0`). It is built by run
-`rebuild-8`: one `make signoff` from an empty build folder at commit
-`4ba23cb`, uninterrupted, in 4 h 8 min on eight threads, through synthesis, the layout, four ECO rounds, the
-hand-off views, the whole sign-off in both modes at the slow, typical and
-fast corners, and every own check beside it. **The block is not signed
-off.** Sign-off ended in SIGNOFF FAIL with 28 checks passing and one
-failing: one SRAM output, `u_table0.u_sram.u_macro/A_DOUT[1]`, drives
-69.72 fF against its 64 fF limit at the slow corner (pending row
-`electrical`). The own clock check reads the core clock's insertion delay
-at 2.901 ns at the slow corner on sign-off's extraction, over the
-specification's 2.7 ns (pending row `clock`). Each target has missed
-after three or more different attempts, so the release goes on from this
-layout, as `doc/release.rst` says, with the abstract and the timing models
-committed in `views/`. The release commit changes no flow input from
-`4ba23cb`.
-
-Release 1.0's abstract and timing models are in `views/` at its commit
-`21f1206`; since commit `18f6753`, `views/` holds those of `eco-28`, the
-candidate for the next release (below).
-
-Since the release, a second clean rebuild, `rebuild-11` (one `make
-signoff` from an empty build folder at commit `9b42981`, 4 h 15 min on
-eight threads), took two changes to the ECO rounds and cleared the SRAM
-output's capacitance miss, with setup at +0.332 ns and hold at +0.059 ns.
-Its sign-off still ended in SIGNOFF FAIL, 28 checks passing: `electrical`
-on 8 pins over their slew limit on two nets (worst 2.571 ns against
-2.507 ns, moved by the fourth ECO round's reroute), and `rebuilt`, since
-the committed views were release 1.0's and its layout differs. A fifth
-ECO round that repairs on sign-off's extraction of the fourth and routes
-only what it changes, run on rebuild-11's layout in its build folder
-(`eco-28`), passed every sign-off check but `rebuilt` (29 passed, setup
-+0.314 ns, hold +0.048 ns). That round is in the flow since commit
-`562bfc9`, and `eco-28`'s views are committed. The flow at the head
-equals `eco-28`'s, and the flow repeats exactly at eight threads
-(`rebuild-11` equals `rebuild-8` byte for byte through the detailed
-route), so one clean `make signoff` here is expected to end in SIGNOFF
-PASS; it has not been run, and **the block is not signed off**. Its own
-clock check would still miss: `eco-28` reads 2.909 ns. Four top buffers
-in the clock tree (`3aef9c3`) took the routed tree from 2.872 to
-2.512 ns before the ECO rounds (`route-20`), but the first ECO round's
-detailed route of their clean rebuild (`rebuild-12`) stalled, so they
-were taken out again (`05cf4c5`). The table below keeps release 1.0's
-figures.
+Release 1.1 is tagged `v1.1`. It is built by run `rebuild-14`: one `make
+signoff` from an empty build folder at commit `adbe12c`, uninterrupted,
+in 4 h 33 min on eight threads, through synthesis, the layout, five ECO
+rounds, the hand-off views, the whole sign-off in both modes at the slow,
+typical and fast corners, and every own check beside it. Sign-off ended
+in **SIGNOFF PASS** (30 checks passed), with the rebuild equal to the
+abstract and timing models committed in `views/`. **The block is not
+signed off**, because the project's own clock check misses: the core
+clock's insertion delay is 2.909 ns at the slow corner on sign-off's
+extraction, over the specification's 2.7 ns (pending row `clock`). That
+target has missed after six different attempts, so the release goes on
+from this layout, as `doc/release.rst` says. The release commit adds the
+run's records and the documents to `adbe12c` and changes no flow input
+or view. Release 1.0 (commit `21f1206`, tag `v1.0`, run `rebuild-8`) is
+described in the same file.
 
 ## Targets and results
 
-Every figure is from run `rebuild-8` at commit `4ba23cb`
-(`runs/clean_rebuild.rst`), on the fourth ECO round's layout.
+Every figure is from run `rebuild-14` at commit `adbe12c`
+(`runs/clean_rebuild.rst`), on the fifth ECO round's layout.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, slow corner | 8.47 ns | met, worst setup slack +0.135 ns (functional mode), extracted, 5% OCV, 0.25 ns uncertainty | sign-off `slack` |
-| Hold, every corner and mode | no negative slack | met, worst +0.064 ns at the fast corner in both modes | sign-off `slack` |
-| Port budgets (pass-through 4.65 ns, feature input 3.8 ns, track output 4.2 ns, APB 8 ns) | met in every mode and corner | met, inside the figures above; port skew 0.255 ns against 0.5 ns | sign-off `slack`, `clocks` |
+| Core clock, slow corner | 8.47 ns | met, worst setup slack +0.314 ns (functional mode), extracted, 5% OCV, 0.25 ns uncertainty | sign-off `slack` |
+| Hold, every corner and mode | no negative slack | met, worst +0.048 ns at the fast corner in both modes | sign-off `slack` |
+| Port budgets (pass-through 4.65 ns, feature input 3.8 ns, track output 4.2 ns, APB 8 ns) | met in every mode and corner | met, inside the figures above; port skew 0.253 ns against 0.5 ns | sign-off `slack`, `clocks` |
 | Track latency, 512 features per image, Q = 4 | 10,000 cycles | 8,069 cycles | sign-off `bench` (`test=workload`) |
 | Pass-through latency | exactly one cycle | one cycle in every cycle of every bench run, through both resets | sign-off `bench` |
-| Cells | about 32,000 | 45,447 logic cells after synthesis; 68,792 placed cells with buffers, clock tree, cloned clock gates, diodes and taps, 1.472 mm2 of standard cells | sign-off `size`, `placement` |
+| Cells | about 32,000 | 45,447 logic cells after synthesis; 68,609 placed cells with buffers, clock tree, cloned clock gates, diodes and taps, 1.470 mm2 of standard cells | sign-off `size`, `placement` |
 | Utilization at start | 53% | 53.35% at the floorplan, scan flip-flops counted at their plain area | `make check-outline` |
 | Outline | 1.5 times as tall as wide, at most 4,405,000 um2 | die 1,713.60 x 2,570.40 um (1.5000), 4,404,637 um2 | `make check-outline`, sign-off `goals` |
-| Core clock insertion delay | 2.7 ns | **missed**: 2.901 ns at the slow corner, 1.426 ns at the fast corner, in both modes | `make check-clock` on sign-off's extraction |
-| Core clock skew | 0.6 ns | met: 0.447 ns slow, 0.324 ns fast | `make check-clock` on sign-off's extraction |
-| SRAM clock pins | at the early end of the skew window | 2.456 to 2.635 ns against 2.454 to 2.901 ns for all sinks at the slow corner; slew at most 0.066 ns | `make check-clock` |
-| Slew, capacitance and fanout | the kit's limits | **one pin over**: `u_table0` `A_DOUT[1]` at 69.72 fF against 64 fF at the slow corner; every other pin within its limits | sign-off `electrical` |
-| Static IR drop | 3% per rail | 0.269% (3.23 mV) on VSS and 0.072% (0.86 mV) on VDD at 132.5 mW on the workload, with every TopMetal1 supply pin taken as ideal | sign-off `ir` |
+| Core clock insertion delay | 2.7 ns | **missed**: 2.909 ns at the slow corner, 1.438 ns at the fast corner, in both modes | `make check-clock` on sign-off's extraction |
+| Core clock skew | 0.6 ns | met: 0.471 ns slow, 0.328 ns fast | `make check-clock` on sign-off's extraction |
+| SRAM clock pins | at the early end of the skew window | 2.468 to 2.640 ns against 2.438 to 2.909 ns for all sinks at the slow corner; slew at most 0.065 ns | `make check-clock` |
+| Slew, capacitance and fanout | the kit's limits | met: worst slew 2.455 ns against 2.507 ns, worst SRAM output 43.19 fF against 64 fF, at the slow corner | sign-off `electrical` |
+| Static IR drop | 3% per rail | 0.266% (3.19 mV) on VSS and 0.071% (0.86 mV) on VDD at 132.4 mW on the workload, with every TopMetal1 supply pin taken as ideal | sign-off `ir` |
 | Layers | Metal1 to Metal5 and TopMetal1 | no TopMetal2 shape in the GDS | `make check-tm2` |
 | Pin match, east to west | same offsets and layers | 144 pairs equal | `make check-pins` |
-| Liberty models | within 3% of the block's own extracted timing | worst 2.44% (slow), 1.55% (typical), 1.81% (fast) | `make check-model` |
+| Liberty models | within 3% of the block's own extracted timing | worst 2.45% (slow), 1.56% (typical), 1.81% (fast) | `make check-model` |
+| Rebuilt views | equal to the committed abstract and models | equal | sign-off `rebuilt` |
 | DRC and LVS | clean, no waiver | clean, with the SRAMs as the kit's black boxes; sign-off does not check density | sign-off `drc`, `lvs` |
 | Antennas | the kit's rules | sign-off's antenna check passes; it leaves out the SRAMs' own metal behind their inputs, where the project's estimate stands in (pending row `antenna-sram`); no input port of the abstract reaches a gate below its diode (612 pins) | sign-off `antenna`, `make views` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
@@ -133,7 +106,7 @@ placed database.
 - `doc/constraints.rst`: budgets, drivers, loads and timing exceptions
 - `doc/integration.rst`: how to place and connect the copies
 - `doc/design_review.rst`: the review's findings and what covers them
-- `doc/release.rst`: what release 1.0 contains, its sign-off and its open items
+- `doc/release.rst`: what releases 1.1 and 1.0 contain, their sign-off and their open items
 
 ## Status
 
@@ -159,51 +132,42 @@ Closed:
   that the project's estimate of the SRAM's own metal reads at 150 or
   more, and a fifth that repairs on sign-off's extraction of the fourth
   and routes only what it changes
-- One `make signoff` from an empty build folder (`rebuild-8`, commit
-  `4ba23cb`, 4 h 8 min on eight threads) rebuilds the block, with every
-  detailed route converging; its figures are recorded in
-  `runs/signoff.csv` and its worst setup and hold paths in
-  `runs/worst_paths.txt`
-- Own checks of `rebuild-8` that pass: pins, scan, xsim, outline,
+- One `make signoff` from an empty build folder (`rebuild-14`, commit
+  `adbe12c`, 4 h 33 min on eight threads) rebuilds the block, with every
+  detailed route converging, and ends in SIGNOFF PASS; its figures are
+  recorded in `runs/signoff.csv` and its worst setup and hold paths in
+  `runs/worst_paths.txt`. Its databases equal those of `rebuild-11` and
+  `eco-28` (the flow repeats exactly at eight threads)
+- Own checks of `rebuild-14` that pass: pins, scan, xsim, outline,
   floorplan, tm2, model, rejects and clock-stages
-- A second clean rebuild (`rebuild-11`, commit `9b42981`) repeats
-  `rebuild-8`'s databases byte for byte through the detailed route, so
-  the flow repeats exactly at eight threads; after its ECO rounds every
-  SRAM output is within its limit, and the same own checks pass
-- Hand-off views of release 1.0 (`make views`), the abstract and the three
-  timing models committed in `views/` at its commit and named in
-  `[[rebuilt]]` (at the head, `views/` holds `eco-28`'s), the
-  Integration notes with the release's figures, and `doc/release.rst`
+- Hand-off views (`make views`), the abstract and the three timing models
+  committed in `views/` and named in `[[rebuilt]]`, which `rebuild-14`
+  equals; the Integration notes with release 1.1's figures, and
+  `doc/release.rst`
 - The design review's rows 17 to 21 (findings on the block as built at
   `367c62b`), each with what covers it
 
 Open:
 
-- No clean `make signoff` has passed sign-off. Release 1.0's layout
-  (`rebuild-8`) has one SRAM output over its limit:
-  `u_table0.u_sram.u_macro/A_DOUT[1]` at 69.72 fF against 64 fF at the
-  slow corner. On `rebuild-11` every SRAM output is within its limit, but
-  8 pins are over their slew limit at the slow corner (a
-  `sg13g2_nor2b_1` driving 195 fF of wire, 2.571 ns against 2.507 ns, and
-  `u_table0`'s `A_WEN` after the fourth round's diode, 0.616 ns against
-  0.595 ns). The fifth round cleared them on that layout (`eco-28`), in a
-  second `make` run; the clean rebuild of the head, which holds the fifth
-  round and `eco-28`'s views, is the next run (pending rows `electrical`
-  and `rebuilt`, `runs/clean_rebuild.rst`).
-- The core clock's insertion delay: 2.909 ns at the slow corner on
-  sign-off's extraction of `eco-28` (2.874 ns on `rebuild-11`, 2.901 ns
-  on `rebuild-8`), against 2.7 ns (pending row `clock`). On `rebuild-8`
-  the top buffer's net to its four quadrants took 0.29 ns of wire and
+- The block is not signed off: the core clock's insertion delay is
+  2.909 ns at the slow corner on sign-off's extraction of `rebuild-14`
+  (2.901 ns on `rebuild-8`), against 2.7 ns (pending row `clock`). The
+  routed tree reads 2.872 ns before any ECO round; on `rebuild-8` the top
+  buffer's net to its four quadrants took 0.29 ns of wire and
   `clktree_2_2`'s net, which the global route takes round the table
   SRAMs, 0.25 ns (`runs/clock_trunk_wires.rst`). Six changes to the
   clock's routing or tree were tried and not kept; the sixth, four top
-  buffers, brought the routed tree to 2.512 ns before the ECO rounds, but
-  the first round's detailed route stalled at 11 violations (`rebuild-12`),
-  on signal nets in one spot of the memory column by the west edge, none
-  on a clock net; what crowds that spot in that round is not known.
-- Hold margin: the worst hold slack is +0.064 ns at the fast corner
-  (`pass_in` to `u_pass`) on release 1.0, +0.059 ns on `rebuild-11` and
-  +0.048 ns on `eco-28`, with the specification's 50 ps
+  buffers, brought the tree to 2.482 ns at the first ECO round's balance,
+  but that round's detailed route stalls at 7 markers on signal nets that
+  cross `u_store1`'s upper SRAM on TopMetal1 by the west edge
+  (`rebuild-12`), and routing those nets again from the incremental
+  global route did not clear them (`eco-29`). The clock balance also
+  takes a quadrant's head as a last-level branch and delays the whole
+  quadrant (six buffers before `clktree_0` in the first round), which
+  leaves the quadrants just under the latest sink after the first round;
+  it never moves the latest sink itself.
+- Hold margin: the worst hold slack is +0.048 ns at the fast corner on
+  release 1.1 (+0.064 ns on release 1.0), with the specification's 50 ps
   uncertainty already counted.
 - Sign-off's antenna check leaves out the SRAMs' own metal behind their
   inputs (pending row `antenna-sram`, a `tool:` row); the project's
