@@ -6,7 +6,7 @@ Release 1.1
 
 Release 1.1 hands ``cfm`` to chip integration as a hard macro of IHP
 SG13G2, 1,713.60 x 2,570.40 um, for four copies abutted west to east. It
-is tagged ``v1.1`` in the repository. Its layout and every figure in this
+is commit ``6ba4208``, tagged ``v1.1`` in the repository. Its layout and every figure in this
 section come from run rebuild-14, one ``make signoff`` from an empty build
 folder at commit ``adbe12c``, which ran uninterrupted in 4 hours 33 minutes on
 eight threads. The release commit adds to ``adbe12c`` this run's records

@@ -16,7 +16,7 @@ west, the match tables in the middle, engines 0 to 3 in red, orange,
 yellow and green, stores' registers in cyan, crossbar in blue, writer in
 teal, tracker in pink, pass-through flops in white.*
 
-Release 1.1 is tagged `v1.1`. It is built by run `rebuild-14`: one `make
+Release 1.1 is commit `6ba4208` (tag `v1.1`). It is built by run `rebuild-14`: one `make
 signoff` from an empty build folder at commit `adbe12c`, uninterrupted,
 in 4 h 33 min on eight threads, through synthesis, the layout, five ECO
 rounds, the hand-off views, the whole sign-off in both modes at the slow,
