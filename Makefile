@@ -21,7 +21,7 @@ place_inputs = $(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS) $(PLACE_SCRIPTS:%=flo
 cts_inputs = $(RESULTS)/3_place.odb $(FLOW_SETTINGS) $(CTS_SCRIPTS:%=flow/scripts/%.tcl)
 grt_inputs = $(RESULTS)/4_cts.odb $(FLOW_SETTINGS) $(GRT_SCRIPTS:%=flow/scripts/%.tcl)
 route_inputs = $(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) flow/scripts/clock_ndr.tcl
-ECO_SCRIPTS = eco eco_route clock_balance global_route
+ECO_SCRIPTS = eco eco_route clock_balance clock_trim global_route
 eco_inputs = $(RESULTS)/6_final.odb $(FLOW_SETTINGS) $(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco.mk
 eco2_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco/6_final.odb $(FLOW_SETTINGS) \
 	$(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco.mk flow/eco2.mk
@@ -32,9 +32,11 @@ eco4_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco3/6_final.odb $(FLOW_SETTI
 DIODE_SCRIPTS = eco_diodes eco_route sram_antenna views_antenna global_route
 eco5_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4/6_final.odb $(FLOW_SETTINGS) \
 	$(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco5.mk
-LAST_ECO = eco5
+eco6_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco5/6_final.odb $(FLOW_SETTINGS) \
+	$(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco6.mk
+LAST_ECO = eco6
 
-.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 eco5 check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 eco5 eco6 check-floorplan clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -47,6 +49,7 @@ eco2: $(STAMPS)/eco2.done
 eco3: $(STAMPS)/eco3.done
 eco4: $(STAMPS)/eco4.done
 eco5: $(STAMPS)/eco5.done
+eco6: $(STAMPS)/eco6.done
 
 # A stage reruns when the content of its inputs changes: each hash file is
 # rewritten only when the hash differs, and the stage depends on its date.
@@ -142,6 +145,12 @@ $(STAMPS)/eco4.done: $(STAMPS)/eco4.hash
 # layout and routes only what it changes (flow/eco5.mk).
 $(eval $(call eco_round,eco5,eco4,eco4))
 
+# clock round
+# The sixth round brings the core clock's latest registers nearer the port
+# on sign-off's extraction of the fifth round's layout and routes only what
+# it changes (flow/eco6.mk).
+$(eval $(call eco_round,eco6,eco5,eco5))
+
 check-floorplan: place
 	CFM_BUILD=$(FLOW_BUILD) openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -231,7 +240,8 @@ CLOCK_STAGES = cts=$(RESULTS)/4_cts.odb grt=$(RESULTS)/5_1_grt.odb \
 	eco=$(ECO_DIR)/eco/6_final.odb$(call stage_spefs,eco) \
 	eco2=$(ECO_DIR)/eco2/6_final.odb$(call stage_spefs,eco2) \
 	eco3=$(ECO_DIR)/eco3/6_final.odb eco4=$(ECO_DIR)/eco4/6_final.odb$(call stage_spefs,eco4) \
-	eco5=$(ECO_DIR)/eco5/6_final.odb$(call stage_spefs,eco5)
+	eco5=$(ECO_DIR)/eco5/6_final.odb$(call stage_spefs,eco5) \
+	eco6=$(ECO_DIR)/eco6/6_final.odb$(call stage_spefs,eco6)
 
 .PHONY: clock-stages
 clock-stages: $(LAST_SPEFS)/slow_1p08V_125C.spef

@@ -496,7 +496,8 @@ dict for {kind count} $before {
   incr total $count
 }
 
-if { $total == 0 } {
+set clock_edit [expr { [env_var_exists_and_non_empty CFM_ECO_CLOCK_LIFT] || [env_var_exists_and_non_empty CFM_ECO_CLOCK_TRIM] }]
+if { $total == 0 && !$clock_edit } {
   puts "ECO: nothing left to fix, the routed block is passed on unchanged"
   file copy -force $source_db $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -517,8 +518,22 @@ global_route -start_incremental -allow_congestion -congestion_iterations $::env(
 # core clock's tree are delayed until every register lies within that
 # window of the latest (clock_balance.tcl), before any data repair, so that
 # the repairs follow the balanced tree.
-if { [env_var_exists_and_non_empty CFM_ECO_CLOCK_WINDOW] } {
+# With CFM_ECO_CLOCK_LIFT or CFM_ECO_CLOCK_TRIM set to a time in ns, the
+# registers later than that time by the tree as built are brought one tree
+# buffer nearer the port, and the balance buffers of the branches later than
+# it are taken out (clock_trim.tcl), before the balance.
+if { $clock_edit || [env_var_exists_and_non_empty CFM_ECO_CLOCK_WINDOW] } {
   source $::env(CFM_ROOT)/flow/scripts/clock_balance.tcl
+}
+if { [env_var_exists_and_non_empty CFM_ECO_CLOCK_LIFT] } {
+  source $::env(CFM_ROOT)/flow/scripts/clock_trim.tcl
+  cfm_clock_lift $::env(CFM_ECO_CLOCK_LIFT)
+}
+if { [env_var_exists_and_non_empty CFM_ECO_CLOCK_TRIM] } {
+  source $::env(CFM_ROOT)/flow/scripts/clock_trim.tcl
+  cfm_clock_trim $::env(CFM_ECO_CLOCK_TRIM)
+}
+if { [env_var_exists_and_non_empty CFM_ECO_CLOCK_WINDOW] } {
   cfm_balance_clock $::env(CFM_ECO_CLOCK_WINDOW)
 }
 # read the constraints again on this tree
