@@ -21,7 +21,7 @@ place_inputs = $(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS) $(PLACE_SCRIPTS:%=flo
 cts_inputs = $(RESULTS)/3_place.odb $(FLOW_SETTINGS) $(CTS_SCRIPTS:%=flow/scripts/%.tcl)
 grt_inputs = $(RESULTS)/4_cts.odb $(FLOW_SETTINGS) $(GRT_SCRIPTS:%=flow/scripts/%.tcl)
 route_inputs = $(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) flow/scripts/clock_ndr.tcl
-ECO_SCRIPTS = eco eco_route clock_balance clock_trim global_route
+ECO_SCRIPTS = eco eco_route clock_balance global_route
 eco_inputs = $(RESULTS)/6_final.odb $(FLOW_SETTINGS) $(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco.mk
 eco2_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco/6_final.odb $(FLOW_SETTINGS) \
 	$(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco.mk flow/eco2.mk
@@ -33,8 +33,11 @@ DIODE_SCRIPTS = eco_diodes eco_route sram_antenna views_antenna global_route
 eco5_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco4/6_final.odb $(FLOW_SETTINGS) \
 	$(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco5.mk
 eco6_inputs = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/eco5/6_final.odb $(FLOW_SETTINGS) \
-	$(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/eco6.mk
-LAST_ECO = eco6
+	$(ECO_SCRIPTS:%=flow/scripts/%.tcl) flow/scripts/clock_trim.tcl flow/eco6.mk
+# The sixth round (flow/eco6.mk) is a trial until a build of it has given
+# the views that views/ holds: until then the last round is the fifth, and
+# `make signoff LAST_ECO=eco6` builds and signs off the sixth.
+LAST_ECO ?= eco5
 
 .PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 eco5 eco6 check-floorplan clean-flow FORCE
 
@@ -241,7 +244,7 @@ CLOCK_STAGES = cts=$(RESULTS)/4_cts.odb grt=$(RESULTS)/5_1_grt.odb \
 	eco2=$(ECO_DIR)/eco2/6_final.odb$(call stage_spefs,eco2) \
 	eco3=$(ECO_DIR)/eco3/6_final.odb eco4=$(ECO_DIR)/eco4/6_final.odb$(call stage_spefs,eco4) \
 	eco5=$(ECO_DIR)/eco5/6_final.odb$(call stage_spefs,eco5) \
-	eco6=$(ECO_DIR)/eco6/6_final.odb$(call stage_spefs,eco6)
+	$(if $(filter eco6,$(LAST_ECO)),eco6=$(ECO_DIR)/eco6/6_final.odb$(call stage_spefs,eco6))
 
 .PHONY: clock-stages
 clock-stages: $(LAST_SPEFS)/slow_1p08V_125C.spef

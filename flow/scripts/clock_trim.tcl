@@ -208,3 +208,15 @@ proc cfm_clock_trim { target } {
   puts [format "Clock trim: %d buffers taken out before %d branches; sinks now estimated from %.3f to %.3f ns" \
     $removed $trimmed [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
 }
+
+# The edits that the round's settings ask for
+# CFM_ECO_CLOCK_LIFT and CFM_ECO_CLOCK_TRIM each give a target in ns; the
+# lift runs first, the trim on the tree that it leaves.
+proc cfm_clock_edit { } {
+  if { [env_var_exists_and_non_empty CFM_ECO_CLOCK_LIFT] } {
+    cfm_clock_lift $::env(CFM_ECO_CLOCK_LIFT)
+  }
+  if { [env_var_exists_and_non_empty CFM_ECO_CLOCK_TRIM] } {
+    cfm_clock_trim $::env(CFM_ECO_CLOCK_TRIM)
+  }
+}

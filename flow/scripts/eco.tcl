@@ -525,13 +525,9 @@ global_route -start_incremental -allow_congestion -congestion_iterations $::env(
 if { $clock_edit || [env_var_exists_and_non_empty CFM_ECO_CLOCK_WINDOW] } {
   source $::env(CFM_ROOT)/flow/scripts/clock_balance.tcl
 }
-if { [env_var_exists_and_non_empty CFM_ECO_CLOCK_LIFT] } {
+if { $clock_edit } {
   source $::env(CFM_ROOT)/flow/scripts/clock_trim.tcl
-  cfm_clock_lift $::env(CFM_ECO_CLOCK_LIFT)
-}
-if { [env_var_exists_and_non_empty CFM_ECO_CLOCK_TRIM] } {
-  source $::env(CFM_ROOT)/flow/scripts/clock_trim.tcl
-  cfm_clock_trim $::env(CFM_ECO_CLOCK_TRIM)
+  cfm_clock_edit
 }
 if { [env_var_exists_and_non_empty CFM_ECO_CLOCK_WINDOW] } {
   cfm_balance_clock $::env(CFM_ECO_CLOCK_WINDOW)
