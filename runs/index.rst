@@ -1055,3 +1055,57 @@ is kept beside this table.
      - 0
      - 1.470
      - Clean rebuilds on the 1.5 die
+   * - dry-1
+     - the sixth round's lift and trim alone on rebuild-14's fifth round with sign-off's extraction, nothing written: 2 nodes lifted, 65 balance buffers taken out before 59 branches, pins estimated at 2.189 to 2.800 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock lift and trim: the sixth ECO round
+   * - trim-1
+     - a 0.1 ns balance and the trim on rebuild-15's clock tree with the placement estimate: 666 buffers in, 208 out; pins timed again at 2.085 to 2.502 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock lift and trim: the sixth ECO round
+   * - trim-2
+     - trim-1 with the lift at 2.214 ns: 14 nodes lifted, 120 buffers out; pins timed again at 2.008 to 2.600 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock lift and trim: the sixth ECO round
+   * - rebuild-15
+     - ``make signoff`` at ``ab41fe9`` from an empty build folder, cores 7 to 14, on a machine about 2.4 to 2.9 times slower; top make stopped in the global route and resumed at ``84e4a76`` with ``LAST_ECO=eco6``; lost with the session in the first ECO round
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Clock lift and trim: the sixth ECO round
+   * - route-21
+     - rebuild-15's detailed route again at seven threads: ``5_2_route.odb`` equal byte for byte to the eight-thread one
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Clock lift and trim: the sixth ECO round
+   * - eco-30
+     - the sixth round's settings on rebuild-15's detailed route, without the five rounds before: 2 nodes lifted, 447 drivers sized, 53 nets buffered; detailed route stopped on DRT-1231 in its second iteration
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock lift and trim: the sixth ECO round

@@ -91,6 +91,7 @@ placed database.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stages through placement, into `build/flow` |
 | `make cts`, `make grt`, `make route`, `make eco` to `make eco5` | clock tree, global route, detailed route with fill and GDS, the three repair rounds on the routed database (settings in `flow/eco.mk`, `flow/eco2.mk` and `flow/eco3.mk`), the antenna diode round (`flow/eco4.mk`) and the last repair, which routes only what it changes (`flow/eco5.mk`) |
+| `make eco6` | a trial sixth round for the core clock's insertion delay (`flow/eco6.mk`, `flow/scripts/clock_trim.tcl`); `make signoff LAST_ECO=eco6` signs it off, and its views are not yet those in `views/` |
 | `make check-floorplan` | floorplan, pin and scan checks on the placed database |
 | `make check-pins`, `check-scan`, `check-xsim`, `check-clock`, `check-outline`, `check-tm2`, `check-model` | the project's own checks beside sign-off (`check-clock` reads sign-off's extraction of the last ECO round when `make signoff` runs it) |
 | `make check-rejects` | shows each own check failing on a bad input |
@@ -165,7 +166,13 @@ Open:
   takes a quadrant's head as a last-level branch and delays the whole
   quadrant (six buffers before `clktree_0` in the first round), which
   leaves the quadrants just under the latest sink after the first round;
-  it never moves the latest sink itself.
+  it never moves the latest sink itself. A sixth ECO round that lifts
+  the late branch to its grandparent's net and trims the balance
+  buffers of late branches is written (`make eco6`), but it has not yet
+  run after the fifth round in a build, and no view comes from it
+  (`runs/clock_lift_trim.rst`). On the machine that builds the project
+  now, a clean `make signoff` through six rounds would take about 11 to
+  12 hours at eight threads (`rebuild-15`'s stage times).
 - Hold margin: the worst hold slack is +0.048 ns at the fast corner on
   release 1.1 (+0.064 ns on release 1.0), with the specification's 50 ps
   uncertainty already counted.
