@@ -183,6 +183,7 @@ ci:
 
 ci-function: model-test check-cases
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
+	$(MAKE) check-exclusions COVERAGE_DATA=build/signoff/ci-function/coverage/line0
 
 ci-flow: check-floorplan
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb -j 2 --out build/signoff/ci-early
@@ -192,7 +193,7 @@ CHECK_ODB ?= $(RESULTS)/6_final.odb
 CHECK_GDS ?= $(RESULTS)/6_final.gds
 RUN_CHECK = python3 scripts/run_check.py
 
-.PHONY: check-pins check-scan check-xsim check-clock check-outline check-tm2 check-rejects
+.PHONY: check-pins check-scan check-xsim check-clock check-outline check-tm2 check-rejects check-exclusions
 
 check-pins:
 	CHECK_ODB=$(CHECK_ODB) $(RUN_CHECK) --timeout 600 pins openroad -no_init -no_splash -exit scripts/check_pins.tcl
@@ -225,6 +226,13 @@ check-outline: floorplan
 check-tm2:
 	$(RUN_CHECK) --timeout 1200 tm2 $(PYTHON_EXE) scripts/check_tm2.py $(CHECK_GDS)
 
+# Sign-off's coverage exclusions select a point by its line's text alone, so
+# this check reads the coverage data of a sign-off run and holds each
+# exclusion to the case arms that its reason names.
+COVERAGE_DATA ?= build/signoff/cfm/coverage/line0
+check-exclusions:
+	$(RUN_CHECK) --timeout 600 exclusions python3 scripts/check_exclusions.py --coverage $(COVERAGE_DATA)
+
 # The delivered SDC's case reads the views' settings from the environment.
 check-rejects: place views
 	env -u CFM_TEST_FREE $(views_sdc_env) $(RUN_CHECK) --timeout 7200 rejects python3 scripts/check_rejects.py \
@@ -255,7 +263,8 @@ clock-stages: $(LAST_SPEFS)/slow_1p08V_125C.spef
 # It rebuilds the layout through the last ECO round and the hand-off views,
 # then runs every check of the sign-off command on the last round's
 # database, recording its figures in runs/signoff.csv, and beside it the
-# project's own checks, four at a time.
+# project's own checks, four at a time, then the exclusions check on its
+# coverage data.
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cfm/$(LAST_ECO)
 
 OWN_CHECKS = check-pins check-scan check-xsim check-clock check-outline check-floorplan check-tm2 \
@@ -269,6 +278,7 @@ signoff: $(LAST_ECO)
 	$(MAKE) -k -j 4 $(OWN_CHECKS) \
 		CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_GDS=$(ECO_RESULTS)/6_final.gds CLOCK_SPEFS=$(LAST_SPEFS) || status=1 ; \
 	wait $$signoff || status=1 ; \
+	$(MAKE) check-exclusions || status=1 ; \
 	exit $$status
 
 # hand-off views and the model check

@@ -68,6 +68,12 @@ def main():
 
     outcomes = []
 
+    # exclusions: a register decode's default arm that no run reached
+    outcomes.append(("exclusions", judge(
+        "exclusions", [python, os.path.join(SCRIPTS, "check_exclusions.py"), "--coverage",
+                       os.path.join(CASES, "exclusions_decode_unreached.dat")],
+        "rtl/cfm_apb.sv:85", 600, log("exclusions"))))
+
     # pins: one east pin a track off its west pin
     moved = os.path.join(output, "pins_moved.odb")
     problem = make_case(openroad(os.path.join(CASES, "pins_moved.tcl")),

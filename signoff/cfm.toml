@@ -156,6 +156,8 @@ stage = "layout"
 reason = "scan chains are stitched after global placement"
 
 # coverage
+# The text below also takes the register decode's default arm, which reads
+# the same and is reached; make check-exclusions holds it to that.
 [[coverage.exclude]]
 module = "cfm_apb"
 text = ["default: begin"]

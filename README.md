@@ -58,7 +58,7 @@ Every figure is from run `rebuild-14` at commit `adbe12c`
 | Rebuilt views | equal to the committed abstract and models | equal | sign-off `rebuilt` |
 | DRC and LVS | clean, no waiver | clean, with the SRAMs as the kit's black boxes; sign-off does not check density | sign-off `drc`, `lvs` |
 | Antennas | the kit's rules | sign-off's antenna check passes; it leaves out the SRAMs' own metal behind their inputs, where the project's estimate stands in (pending row `antenna-sram`); no input port of the abstract reaches a gate below its diode (612 pins) | sign-off `antenna`, `make views` |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
+| Coverage | 90% lines and branches | 100% and 100%, with the register decode's default arm in `cfm_apb` left out together with the two unreachable arms that the exclusion's reason names (pending row `coverage-exclusion`) | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off `mutants` |
 
 The block is one level, so its flat timing is the level's own timing, as
@@ -78,7 +78,8 @@ The test command, run by continuous integration, is:
 
 It runs the model's self-test and compares the committed test cases with
 freshly generated ones, then `signoff run signoff/cfm.toml --only
-lock,design,bench,coverage,mutants`. Beside it, the flow runs through
+lock,design,bench,coverage,mutants` and `make check-exclusions` on that
+run's coverage data. Beside it, the flow runs through
 placement (`make place`), failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
 `make check-floorplan` then holds the placed design to the floorplan and
@@ -94,10 +95,11 @@ placed database.
 | `make eco6` | a trial sixth round for the core clock's insertion delay (`flow/eco6.mk`, `flow/scripts/clock_trim.tcl`); `make signoff LAST_ECO=eco6` signs it off, and its views are not yet those in `views/` |
 | `make check-floorplan` | floorplan, pin and scan checks on the placed database |
 | `make check-pins`, `check-scan`, `check-xsim`, `check-clock`, `check-outline`, `check-tm2`, `check-model` | the project's own checks beside sign-off (`check-clock` reads sign-off's extraction of the last ECO round when `make signoff` runs it) |
+| `make check-exclusions` | holds each coverage exclusion to the case arms that its reason names, on the coverage data of a sign-off run (`COVERAGE_DATA`, by default `make signoff`'s) |
 | `make check-rejects` | shows each own check failing on a bad input |
 | `make views`, `make check-model` | hand-off views in `build/views`, and each Liberty model against the block's own timing |
 | `make clock-stages` | the core clock's insertion delay and skew at every stage of the flow |
-| `make signoff` | rebuilds through the fifth ECO round and the views, then runs the whole sign-off (recording its figures) with every own check beside it |
+| `make signoff` | rebuilds through the fifth ECO round and the views, then runs the whole sign-off (recording its figures) with every own check beside it, and `make check-exclusions` on its coverage data |
 | `make picture` | the layout picture above |
 
 ## Documents
@@ -191,5 +193,13 @@ Open:
 - Each of the first three repair rounds routes every net again (40 to 57
   minutes each), since an incremental reroute stopped with DRT-1231 on an
   unchanged cell (`eco-21`, `eco-22`).
+- Sign-off's coverage exclusion selects a point by its line's text
+  alone, so the one in `cfm_apb`, whose reason names the default arms of
+  the settings and status senders, also leaves out the register decode's
+  default arm, which reads the same and which every read of an unmapped
+  offset takes (pending row `coverage-exclusion`, a `tool:` row). `make
+  check-exclusions` stands in: it fails when an exclusion takes a point
+  outside the arms that its reason names and no run reached it. It runs
+  in `make ci` and after sign-off in `make signoff`.
 - The six surviving mutants change no port. Each is explained in
   `runs/mutants.rst`.
