@@ -92,36 +92,47 @@ Clocks
 (50 MHz) just east of it. The block's core clock tree is built by the flow
 itself, with the same number of buffers above every register. Its
 insertion delay and skew at the block's registers, on sign-off's
-extraction of the routed block (``make check-clock``), are:
+extraction of the routed block (``make check-clock``), are given below.
+The check reads the mode's constraints, which set a 5% late derate on
+every cell and net delay, and takes the late arrival at every sink, the
+earliest included. The derate scales every delay of the tree and no slew,
+so the figures without it are the derated ones divided by 1.05. Budget
+your tree on the figures without derate, and apply your own derate to
+them.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Insertion delay, latest (ns)
-     - Earliest (ns)
-     - Skew (ns)
+     - Latest, derated (ns)
+     - Earliest, derated (ns)
+     - Latest without derate (ns)
+     - Earliest without derate (ns)
+     - Skew, derated (ns)
    * - ``func`` and ``shift``
      - slow (1.08 V, 125 C)
      - 2.909
      - 2.438
+     - 2.770
+     - 2.322
      - 0.471
    * - ``func`` and ``shift``
      - fast (1.32 V, -40 C)
      - 1.438
      - 1.110
+     - 1.370
+     - 1.057
      - 0.328
 
-The slow corner's insertion delay is over the specification's 2.7 ns (see
-the release notes' open items), so budget the chip's tree on these
-figures and not on the specification's. The SRAMs' clock pins stand at
-the early end of the window (2.468 to 2.640 ns at the slow corner,
-against 2.438 to 2.909 ns for all sinks).
+The slow corner's insertion delay is over the specification's 2.7 ns
+either way (see the release notes' open items), so budget the chip's tree
+on these figures and not on the specification's. The SRAMs' clock pins
+stand at the early end of the window (2.468 to 2.640 ns at the slow
+corner, against 2.438 to 2.909 ns for all sinks, both with the derate).
 
-The Liberty models carry the tree's latency on the views' own extraction
-(see Hand-off views), which reads the tree 0.17 ns (latest) to 0.20 ns
-(earliest) earlier than sign-off's at the slow corner:
+The Liberty models carry the tree's latency without the derate, on the
+views' own extraction (see Hand-off views):
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +146,13 @@ The Liberty models carry the tree's latency on the views' own extraction
    * - ``cfm_fast.lib``
      - 1.005 to 1.346
 
-The block's registers may therefore be clocked up to 0.20 ns later than
-the slow model says. Allow that much in your setup margin on paths that start
-at the block's outputs and in your hold margin on paths that end at its
-inputs, or time those paths at the top with the block's netlist and
-SPEF.
+Like for like, against sign-off's extraction without its derate, the
+models read the tree 0.03 ns (latest) to 0.09 ns (earliest) earlier at
+the slow corner, and 0.02 ns to 0.05 ns earlier at the fast corner.
+Apply your own derate to the models' latency as to any other block's. If
+a path that starts at the block's outputs or ends at its inputs has less
+margin than that difference, time it at the top with the block's netlist
+and SPEF.
 
 Every copy is built from the same database, so the copies differ only by
 the chip's own clock skew between their ``clk_core`` pins. Keep that spread
@@ -152,7 +165,7 @@ Resets
 
 Hold each reset low for at least 10 ``pclk`` cycles and 24 ``clk_core``
 cycles (200 ns at the specified frequencies), with both clocks running. Each reset is asserted and released through a
-two-stage synchronizer in its own domain. A core reset takes about 600
+two-stage synchronizer in its own domain. A core reset takes about 515
 cycles to complete, because all four stores are cleared after it, and the
 copy then sends one closing beat on its track output before any frame.
 Tell the pose core to expect that empty frame.

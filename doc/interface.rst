@@ -138,8 +138,9 @@ own clock domain. The synchronizer's flip-flops have no reset and sample the
 reset pin in every cycle. The domain enters reset on the second or third
 rising edge of its clock after the pin falls, and leaves it on the second or
 third rising edge after the pin rises. Every flip-flop of the domain except
-the synchronizers of clock-domain crossings and the pass-through is reset by
-the synchronizer's output. Outputs therefore change only on clock edges,
+the reset and crossing synchronizers, the held registers of the settings
+and status transfers and the pass-through is reset by the synchronizer's
+output. Outputs therefore change only on clock edges,
 also when a reset is asserted. In ``test_mode`` the synchronizers are
 bypassed and the pins reset their domains directly.
 
@@ -149,6 +150,10 @@ specified frequencies). This covers the synchronizer in its own domain and
 the round trip of the crossing handshakes in the other domain, so that no
 request that the other domain has seen before the reset is still on its way
 when the reset ends.
+
+While both resets are high, either clock may stop. The block goes on when
+it restarts, and the 500 ns figures count only time in which both clocks
+run.
 
 The two resets are independent. Either one can be asserted alone at any
 time, and in any order with the other.
@@ -233,11 +238,13 @@ feature is dropped.
 ``feat_ready`` is high while the block accepts the features of a frame. It
 falls in the cycle after the end-of-frame word is transferred, and rises
 again when the search, the track assembly and the clearing of the two
-oldest stores are done, at most about 9,200 cycles later at Q = 4 with
+oldest stores are done, at most 9,200 cycles later at Q = 4 with
 ``trk_tready`` high. While ``trk_tready`` is held low, the track assembly
-stops and ``feat_ready`` stays low until it finishes. After a core reset
-``feat_ready`` rises once all four stores are cleared and the core holds a
-settings word. A word that the detector holds on the port through a core
+goes on until its output buffer is full (16 beats besides the one on the
+port), and ``feat_ready`` stays low until the assembly finishes. After a
+core reset ``feat_ready`` rises 513 cycles after the core leaves reset,
+once all four stores are cleared, or later if the core holds no settings
+word by then. A word that the detector holds on the port through a core
 reset is then taken as the first word of a new frame, and the frame that
 the reset cut short is abandoned.
 
@@ -379,9 +386,11 @@ with exactly one TLAST.
 
 A core reset drops ``trk_tvalid`` on a clock edge and abandons the beats of
 the frame in progress. The first beat after every core reset is a closing
-beat, sent as soon as the core leaves reset, so that a receiver that was in
-the middle of a frame sees it ended. A receiver that counts frames sees one
-empty frame for each core reset.
+beat, offered on the second rising edge of ``clk_core`` after the core
+leaves reset, so that a receiver that was in the middle of a frame sees it
+ended. A receiver that counts frames sees one empty frame for each core
+reset, or one for resets that follow each other before it takes the
+closing beat.
 
 While ``trk_tvalid`` is low, ``trk_tdata`` and ``trk_tlast`` keep the last
 beat sent, and are zero after a core reset until the first beat.
@@ -395,7 +404,9 @@ domain is out of reset, and low while it is in reset. ``pslverr`` is valid
 in the access cycle of every transfer, and ``prdata`` in the access cycle of
 a read. Outside these cycles, and through writes in the case of ``prdata``,
 they keep their last value. Both are zero after ``presetn``. The address is
-decoded from ``paddr[11:2]``.
+decoded from ``paddr[11:2]``. A transfer that is open while the APB domain
+is in reset waits with ``pready`` low and completes normally after the
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -430,8 +441,11 @@ A read of any other offset returns 0 with ``pslverr`` high. A write to
 ``pslverr`` high. A write to ``THRESHOLD`` keeps bits 10:0 of ``pwdata``.
 
 ``STATUS`` and ``DROPS`` are copies of the core's status that are renewed
-by the status transfer below, at least every 500 ns. A frame's drop counts
-reach ``DROPS`` within 500 ns of its end-of-frame transfer.
+by the status transfer below, at least every 500 ns while both domains are
+out of reset. A frame's drop counts reach ``DROPS`` within 500 ns of its
+end-of-frame transfer. The status word is taken in one core cycle. The
+frame and drop counts of a frame change two cycles after ``feat_ready``
+falls at its end-of-frame transfer.
 
 Settings and status transfers
 -----------------------------

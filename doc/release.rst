@@ -16,7 +16,8 @@ Sign-off passes: the whole sign-off ended in SIGNOFF PASS, with the
 rebuild equal to the views committed in ``views/``. The block is still not
 signed off, because the project's own clock check misses the
 specification's 2.7 ns core clock insertion delay (2.909 ns at the slow
-corner). That miss stands in the pending list with its figure and cause,
+corner with the constraints' 5% late derate, 2.770 ns without it). That
+miss stands in the pending list with its figure and cause,
 after six different attempts (see Open items), and the release goes on
 from this layout.
 
@@ -100,7 +101,8 @@ signoff``.
    * - ``make check-clock``
      - fail: 2.909 ns at the slow corner in both modes on sign-off's
        extraction (skew 0.471 ns, met); 1.438 ns and 0.328 ns at the fast
-       corner
+       corner; all read with the 5% late derate (2.770 ns and 1.370 ns
+       without it)
    * - ``make clock-stages``
      - pass: insertion delay and skew of every stage, in the run record
 
@@ -114,7 +116,8 @@ Open items
      - Figure
      - Cause and attempts
    * - Core clock insertion delay (pending row ``clock``)
-     - 2.909 ns against 2.7 ns at the slow corner; skew 0.471 ns (met)
+     - 2.909 ns against 2.7 ns at the slow corner with the 5% late derate
+       (2.770 ns without it); skew 0.471 ns (met)
      - The routed tree reads 2.872 ns before any ECO round: the top
        buffer's net to the four quadrants and the trunk's detour round the
        table SRAMs. Tried: trunk on the top layers only, a wide rule
@@ -135,9 +138,10 @@ Open items
      - 0.266% with every TopMetal1 pin ideal
      - The chip must feed every TopMetal1 strap (Integration notes).
    * - Clock latency in the models
-     - up to 0.20 ns under sign-off's extraction at the slow corner
-     - The models are written on the views' own extraction (Integration
-       notes, Clocks).
+     - 0.03 ns (latest) to 0.09 ns (earliest) under sign-off's extraction
+       at the slow corner, both without the derate
+     - The models are written without the derate, on the views' own
+       extraction (Integration notes, Clocks).
 
 Release 1.0
 -----------
@@ -266,7 +270,9 @@ signoff``.
    * - ``make check-clock``
      - fail: 2.782 ns at the slow corner on the flow's own extraction, as
        the run read it; 2.901 ns on sign-off's extraction of the same
-       database, which ``make signoff`` now gives the check
+       database, which ``make signoff`` now gives the check; both read
+       with the 5% late derate (2.763 ns without it on sign-off's
+       extraction)
    * - ``make clock-stages``
      - pass: insertion delay and skew of every stage, in the run record
 
@@ -287,7 +293,8 @@ Open items
        sign-off's extraction (eco-26), which left another pin over its
        limit.
    * - Core clock insertion delay (pending row ``clock``)
-     - 2.901 ns against 2.7 ns at the slow corner; skew 0.447 ns (met)
+     - 2.901 ns against 2.7 ns at the slow corner with the 5% late derate
+       (2.763 ns without it); skew 0.447 ns (met)
      - The trunk net below ``clktree_2_2`` routes round the table SRAMs.
        Tried: trunk on the top layers only, a wide rule before the global
        route, tree nodes kept out of the table block, the router's
@@ -306,6 +313,7 @@ Open items
      - 0.269% with every TopMetal1 pin ideal
      - The chip must feed every TopMetal1 strap (Integration notes).
    * - Clock latency in the models
-     - up to 0.21 ns under sign-off's extraction at the slow corner
-     - The models are written on the views' own extraction (Integration
-       notes, Clocks).
+     - 0.03 ns (latest) to 0.09 ns (earliest) under sign-off's extraction
+       at the slow corner, both without the derate
+     - The models are written without the derate, on the views' own
+       extraction (Integration notes, Clocks).

@@ -134,9 +134,13 @@ may start 100 us (11,800 cycles) after the end of frame.
 The 1,628 window buckets are the 5 x 3 windows of the 128 buckets clipped
 at the image edge: 22 row positions times 74 column positions. The stereo
 engines read fewer. The margin of about 1,400 cycles covers the per-batch
-sequencing that the table does not list. For Q = 5 or 6 a batch spans two
-buckets and reads a union of up to 6 x 3 buckets, so the time does not fall
-as 1 / Q. Q leaves 4 only if the bench measures that Q within 40,000 / Q
+sequencing that the table does not list. For Q = 5 or 6 a batch within one
+bucket row spans two buckets and reads a union of up to 6 x 3 buckets,
+while a batch whose first and last addresses lie in different bucket rows
+reads all 16 columns of every row, from the row above its first address to
+the row below its last (at Q = 6 the batches at addresses 60-65, 126-131,
+252-257, 318-323 and 444-449 of every image), so the time does not fall as
+1 / Q. Q leaves 4 only if the bench measures that Q within 40,000 / Q
 cycles. The measured figure is ``track_latency_cycles`` of the bench's
 workload run.
 

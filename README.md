@@ -25,7 +25,8 @@ in **SIGNOFF PASS** (30 checks passed), with the rebuild equal to the
 abstract and timing models committed in `views/`. **The block is not
 signed off**, because the project's own clock check misses: the core
 clock's insertion delay is 2.909 ns at the slow corner on sign-off's
-extraction, over the specification's 2.7 ns (pending row `clock`). That
+extraction, read with the constraints' 5% late derate (2.770 ns without
+it), over the specification's 2.7 ns (pending row `clock`). That
 target has missed after six different attempts, so the release goes on
 from this layout, as `doc/release.rst` says. The release commit adds the
 run's records and the documents to `adbe12c` and changes no flow input
@@ -47,9 +48,9 @@ Every figure is from run `rebuild-14` at commit `adbe12c`
 | Cells | about 32,000 | 45,447 logic cells after synthesis; 68,609 placed cells with buffers, clock tree, cloned clock gates, diodes and taps, 1.470 mm2 of standard cells | sign-off `size`, `placement` |
 | Utilization at start | 53% | 53.35% at the floorplan, scan flip-flops counted at their plain area | `make check-outline` |
 | Outline | 1.5 times as tall as wide, at most 4,405,000 um2 | die 1,713.60 x 2,570.40 um (1.5000), 4,404,637 um2 | `make check-outline`, sign-off `goals` |
-| Core clock insertion delay | 2.7 ns | **missed**: 2.909 ns at the slow corner, 1.438 ns at the fast corner, in both modes | `make check-clock` on sign-off's extraction |
-| Core clock skew | 0.6 ns | met: 0.471 ns slow, 0.328 ns fast | `make check-clock` on sign-off's extraction |
-| SRAM clock pins | at the early end of the skew window | 2.468 to 2.640 ns against 2.438 to 2.909 ns for all sinks at the slow corner; slew at most 0.065 ns | `make check-clock` |
+| Core clock insertion delay | 2.7 ns | **missed**: 2.909 ns at the slow corner, 1.438 ns at the fast corner, in both modes, read with the 5% late derate (2.770 ns and 1.370 ns without it) | `make check-clock` on sign-off's extraction |
+| Core clock skew | 0.6 ns | met: 0.471 ns slow, 0.328 ns fast, with the derate | `make check-clock` on sign-off's extraction |
+| SRAM clock pins | at the early end of the skew window | 2.468 to 2.640 ns against 2.438 to 2.909 ns for all sinks at the slow corner, with the derate; slew at most 0.065 ns | `make check-clock` |
 | Slew, capacitance and fanout | the kit's limits | met: worst slew 2.455 ns against 2.507 ns, worst SRAM output 43.19 fF against 64 fF, at the slow corner | sign-off `electrical` |
 | Static IR drop | 3% per rail | 0.266% (3.19 mV) on VSS and 0.071% (0.86 mV) on VDD at 132.4 mW on the workload, with every TopMetal1 supply pin taken as ideal | sign-off `ir` |
 | Layers | Metal1 to Metal5 and TopMetal1 | no TopMetal2 shape in the GDS | `make check-tm2` |
@@ -154,7 +155,10 @@ Open:
 
 - The block is not signed off: the core clock's insertion delay is
   2.909 ns at the slow corner on sign-off's extraction of `rebuild-14`
-  (2.901 ns on `rebuild-8`), against 2.7 ns (pending row `clock`). The
+  (2.901 ns on `rebuild-8`), against 2.7 ns (pending row `clock`). These
+  and the other clock figures here are read as `make check-clock` reads
+  them, with the constraints' 5% late derate on every delay; without it
+  the latest sink of `rebuild-14` reads 2.770 ns, still over 2.7 ns. The
   routed tree reads 2.872 ns before any ECO round; on `rebuild-8` the top
   buffer's net to its four quadrants took 0.29 ns of wire and
   `clktree_2_2`'s net, which the global route takes round the table
