@@ -59,7 +59,7 @@ Every figure is from run `rebuild-14` at commit `adbe12c`
 | Rebuilt views | equal to the committed abstract and models | equal | sign-off `rebuilt` |
 | DRC and LVS | clean, no waiver | clean, with the SRAMs as the kit's black boxes; sign-off does not check density | sign-off `drc`, `lvs` |
 | Antennas | the kit's rules | sign-off's antenna check passes; it leaves out the SRAMs' own metal behind their inputs, where the project's estimate stands in (pending row `antenna-sram`); no input port of the abstract reaches a gate below its diode (612 pins) | sign-off `antenna`, `make views` |
-| Coverage | 90% lines and branches | 100% and 100%, with the register decode's default arm in `cfm_apb` left out together with the two unreachable arms that the exclusion's reason names (pending row `coverage-exclusion`) | sign-off `coverage` |
+| Coverage | 90% lines and branches | 100% and 100%, with one exclusion wider than its reason (pending row `coverage-exclusion`) | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off `mutants` |
 
 The block is one level, so its flat timing is the level's own timing, as
