@@ -155,5 +155,5 @@ What stands
 after the fifth, and no view comes from it. Closing the clock needs a
 build through the sixth round (its views committed) and then a clean
 ``make signoff LAST_ECO=eco6`` at that commit, two runs of about 12
-hours each on this machine. Since the detailed route repeats at any
+hours each on rebuild-15's machine. Since the detailed route repeats at any
 thread count, its stages could run on all 15 cores to shorten them.

@@ -176,9 +176,10 @@ Open:
   the late branch to its grandparent's net and trims the balance
   buffers of late branches is written (`make eco6`), but it has not yet
   run after the fifth round in a build, and no view comes from it
-  (`runs/clock_lift_trim.rst`). On the machine that builds the project
-  now, a clean `make signoff` through six rounds would take about 11 to
-  12 hours at eight threads (`rebuild-15`'s stage times).
+  (`runs/clock_lift_trim.rst`). Closing it takes two clean builds, one
+  to make the views and one to confirm them. On the Intel Xeon build
+  machine of `rebuild-15` each would take about 11 to 12 hours at eight
+  threads, and on a machine like `rebuild-14`'s about 5 hours.
 - Hold margin: the worst hold slack is +0.048 ns at the fast corner on
   release 1.1 (+0.064 ns on release 1.0), with the specification's 50 ps
   uncertainty already counted.
